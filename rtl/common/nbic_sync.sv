@@ -1,0 +1,29 @@
+// ============================================================================
+// nbic_sync.sv    Two-flop synchronizer for one control bit
+// ============================================================================
+
+module nbic_sync #(
+    parameter bit RESET_VALUE = 1'b0
+) (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic d,
+    output logic q
+);
+
+    logic meta;
+    logic stable;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            meta   <= RESET_VALUE;
+            stable <= RESET_VALUE;
+        end else begin
+            meta   <= d;
+            stable <= meta;
+        end
+    end
+
+    assign q = stable;
+
+endmodule
