@@ -1,5 +1,5 @@
 // ============================================================================
-// nbic_pkg.sv    Sizes, register map and arithmetic helpers
+// nbic_pkg.sv    Sizes, register map and arithmetic functions
 // ============================================================================
 
 package nbic_pkg;
@@ -7,7 +7,7 @@ package nbic_pkg;
     // ------------------------------------------------------------------------
     // Sizes
     // ------------------------------------------------------------------------
-    localparam int SLOTS         = 2;
+    localparam int SLOTS         = 1;
     localparam int PORTS         = 8;
     localparam int LANES         = 5;
     localparam int SYM_W         = 10;

@@ -1,0 +1,85 @@
+// ============================================================================
+// nbic_subtract_slice.sv    Residual register, PAM4 slicer and error
+// ============================================================================
+
+module nbic_subtract_slice
+    import nbic_pkg::*;
+(
+    input  logic                                          clk,
+    input  logic                                          bypass,
+    input  logic [LANES-1:0][SYM_W-1:0]                   symbol,
+    input  logic [SLOTS-1:0][LANES-1:0][EST_W-1:0]        estimate,
+    output logic [LANES-1:0][SYM_W-1:0]                   residual,
+    output logic [LANES-1:0][ERROR_W-1:0]                 error
+);
+
+    localparam int DIFF_W  = EST_W + 2;
+    localparam int SLICE_W = SYM_W + 1;
+
+    localparam logic signed [DIFF_W-1:0] SYMBOL_MAX = DIFF_W'((1 << (SYM_W - 1)) - 1);
+    localparam logic signed [DIFF_W-1:0] SYMBOL_MIN = DIFF_W'(-(1 << (SYM_W - 1)));
+    localparam logic signed [SYM_W-1:0]  EDGE_HIGH  = SYM_W'(SLICE_EDGE);
+    localparam logic signed [SYM_W-1:0]  EDGE_LOW   = SYM_W'(-SLICE_EDGE);
+    localparam logic signed [SYM_W-1:0]  EDGE_ZERO  = '0;
+
+    logic        [LANES-1:0][EST_W-1:0]   slot_estimate;
+    logic        [DIFF_W-1:0]             difference  [LANES];
+    logic        [SLICE_W-1:0]            decision    [LANES];
+    logic        [SLICE_W-1:0]            slice_error [LANES];
+
+    // ------------------------------------------------------------------------
+    // Subtract
+    // ------------------------------------------------------------------------
+    always_comb begin
+        for (int k = 0; k < LANES; k++) begin
+            difference[k] = DIFF_W'($signed(symbol[k]));
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+            slot_estimate = estimate[s];
+            for (int k = 0; k < LANES; k++) begin
+                difference[k] = difference[k] - DIFF_W'($signed(slot_estimate[k]));
+            end
+        end
+    end
+
+    // The symbol path has no reset, because symbols pass uncancelled while
+    // the estimates are held at zero.
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < LANES; k++) begin
+            if (bypass) begin
+                residual[k] <= symbol[k];
+            end else if ($signed(difference[k]) > SYMBOL_MAX) begin
+                residual[k] <= SYMBOL_MAX[SYM_W-1:0];
+            end else if ($signed(difference[k]) < SYMBOL_MIN) begin
+                residual[k] <= SYMBOL_MIN[SYM_W-1:0];
+            end else begin
+                residual[k] <= difference[k][SYM_W-1:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slice
+    // ------------------------------------------------------------------------
+    always_comb begin
+        for (int k = 0; k < LANES; k++) begin
+            if ($signed(residual[k]) < EDGE_LOW) begin
+                decision[k] = SLICE_W'(-SLICE_OUTER);
+            end else if ($signed(residual[k]) < EDGE_ZERO) begin
+                decision[k] = SLICE_W'(-SLICE_INNER);
+            end else if ($signed(residual[k]) < EDGE_HIGH) begin
+                decision[k] = SLICE_W'(SLICE_INNER);
+            end else begin
+                decision[k] = SLICE_W'(SLICE_OUTER);
+            end
+            slice_error[k] = SLICE_W'($signed(residual[k])) - decision[k];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < LANES; k++) begin
+            error[k] <= slice_error[k][ERROR_W-1:0];
+        end
+    end
+
+endmodule
