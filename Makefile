@@ -1,0 +1,164 @@
+# ============================================================================
+# Makefile    Implementation flow and project checks
+# ============================================================================
+
+SHELL      := /bin/bash
+LEVELS     := nbic_port nbic_top
+STAGES     := synth floorplan pdn place cts route finish abstract
+LEVEL      ?= nbic_port
+THREADS    ?= 8
+BUILD      := build
+
+FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+
+YOSYS      ?= yosys
+OPENROAD   ?= openroad
+
+.PHONY: help $(STAGES) clean FORCE
+.DEFAULT_GOAL := help
+
+help:
+	@echo "make <stage> LEVEL=<level>   or   make <level>-<stage>"
+	@echo "levels: $(LEVELS)"
+	@echo "stages: $(STAGES)"
+	@echo "make check                    flow through placement and its checks"
+
+# ============================================================================
+# Sources
+# ============================================================================
+PACKAGE_RTL    := rtl/nbic_pkg.sv
+COMMON_RTL      = $(sort $(wildcard rtl/common/*.sv))
+PORT_RTL        = $(sort $(wildcard rtl/port/*.sv))
+TOP_RTL         = $(sort $(wildcard rtl/top/*.sv))
+RTL_INCLUDES   := rtl/nbic_sine_table.svh
+
+nbic_port_RTL  ?= $(PACKAGE_RTL) $(COMMON_RTL) $(PORT_RTL)
+nbic_top_RTL   ?= $(PACKAGE_RTL) $(COMMON_RTL) $(PORT_RTL) $(TOP_RTL)
+nbic_port_SDC  ?= constraints/nbic_port.flow.sdc
+nbic_top_SDC   ?= constraints/nbic_top.flow.sdc
+
+# Stage the partition's abstract is written from
+PARTITION_STAGE ?= place
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+# A stage reruns when the content of its committed inputs changes: each
+# stage keeps a hash list of them, rewritten only when it differs.
+FLOW_COMMON      = flow/platform.tcl flow/load.tcl flow/report.tcl flow/yosys/$(1).tcl
+
+synth_inputs     = flow/yosys/synth.tcl flow/yosys/$(1).tcl flow/platform.tcl \
+                   $($(1)_RTL) $(RTL_INCLUDES)
+floorplan_inputs = flow/floorplan.tcl flow/floorplan/pins.tcl flow/floorplan/$(1).tcl \
+                   flow/scan_insert.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+pdn_inputs       = flow/pdn.tcl flow/pdn/$(1).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+place_inputs     = flow/place.tcl flow/scan_stitch.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+cts_inputs       = flow/cts.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+route_inputs     = flow/route.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+finish_inputs    = flow/finish.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+abstract_inputs  = flow/abstract.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+
+define write_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage script with its log and run time
+define run_stage
+	@echo "== $(1) $(2)"
+	@start=$$SECONDS; \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_SDC) THREADS=$(THREADS) \
+	ABSTRACT_SOURCE=$(BUILD)/$(1)/$(PARTITION_STAGE).odb \
+	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/runtime.txt; \
+	echo "   $(2) done in $$((SECONDS - start)) s"
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+define level_rules
+
+$(BUILD)/$(1)/%.hash: FORCE
+	$$(call write_hash,$$(call $$*_inputs,$(1)),$$($(1)_RTL) $$($(1)_SDC))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	@echo "== $(1) synth"
+	@start=$$$$SECONDS; \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$$($(1)_RTL)" \
+	$(YOSYS) -c flow/yosys/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }; \
+	echo "synth $$$$((SECONDS - start)) s" >> $(BUILD)/$(1)/runtime.txt; \
+	cat $(BUILD)/$(1)/synth_summary.txt
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/floorplan.hash
+	$$(call run_stage,$(1),floorplan)
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/pdn.hash
+	$$(call run_stage,$(1),pdn)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb $(BUILD)/$(1)/place.hash
+	$$(call run_stage,$(1),place)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/cts.hash
+	$$(call run_stage,$(1),cts)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.hash
+	$$(call run_stage,$(1),route)
+
+$(BUILD)/$(1)/finish.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/finish.hash
+	$$(call run_stage,$(1),finish)
+
+$(BUILD)/$(1)/abstract.lef: $(BUILD)/$(1)/$(PARTITION_STAGE).odb $(BUILD)/$(1)/abstract.hash
+	$$(call run_stage,$(1),abstract)
+
+.PHONY: $(addprefix $(1)-,$(STAGES))
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn:       $(BUILD)/$(1)/pdn.odb
+$(1)-place:     $(BUILD)/$(1)/place.odb
+$(1)-cts:       $(BUILD)/$(1)/cts.odb
+$(1)-route:     $(BUILD)/$(1)/route.odb
+$(1)-finish:    $(BUILD)/$(1)/finish.odb
+$(1)-abstract:  $(BUILD)/$(1)/abstract.lef
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top places the partition from its abstract
+$(BUILD)/nbic_top/floorplan.odb: $(BUILD)/nbic_port/abstract.lef
+
+$(STAGES): %: $(LEVEL)-%
+
+# ============================================================================
+# Flow checks
+# ============================================================================
+.PHONY: check flow-check
+
+check: flow-check
+
+flow-check: $(BUILD)/nbic_port/place.odb
+	LEVEL=nbic_port BUILD_DIR=$(BUILD)/nbic_port $(OPENROAD) -no_init -no_splash -exit \
+	    tools/check_floorplan.tcl
+	@if LEVEL=nbic_port BUILD_DIR=$(BUILD)/nbic_port \
+	    SETTINGS=tests/cases/check_floorplan/wrong_top_layer.tcl \
+	    $(OPENROAD) -no_init -no_splash -exit tools/check_floorplan.tcl \
+	    > $(BUILD)/nbic_port/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a bad input"; exit 1; \
+	else \
+	    echo "check_floorplan: bad input rejected"; \
+	fi
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

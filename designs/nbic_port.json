@@ -1,0 +1,67 @@
+{
+  "top": "nbic_port",
+  "files": [
+    "rtl/nbic_pkg.sv",
+    "rtl/common/nbic_sync.sv",
+    "rtl/common/nbic_reset_sync.sv",
+    "rtl/port/nbic_port_regs.sv",
+    "rtl/port/nbic_nco.sv",
+    "rtl/port/nbic_lock_detector.sv",
+    "rtl/port/nbic_tone_slot.sv",
+    "rtl/port/nbic_subtract_slice.sv",
+    "rtl/port/nbic_capture_writer.sv",
+    "rtl/port/nbic_port.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_rx",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    }
+  ],
+  "reset": {
+    "port": "rst_rx_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "nbic_port_tb",
+    "files": [
+      "model/nbic_model_pkg.sv",
+      "tb/nbic_port_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "plusargs": [
+      "+test=track",
+      "+test=acquire",
+      "+test=lock",
+      "+test=capture",
+      "+test=access",
+      "+test=offer",
+      "+test=reset",
+      "+test=saturate"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nbic_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/nbic_port.tcl",
+    "sdc": [
+      "constraints/nbic_port.flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,181 @@
+{
+  "top": "nbic_top",
+  "files": [
+    "rtl/nbic_pkg.sv",
+    "rtl/common/nbic_sync.sv",
+    "rtl/common/nbic_reset_sync.sv",
+    "rtl/common/nbic_clock_mux.sv",
+    "rtl/models/fakeregfile_128x64.sv",
+    "rtl/models/fakeram_256x64.sv",
+    "rtl/models/fakeram7_256x32.sv",
+    "rtl/port/nbic_port_regs.sv",
+    "rtl/port/nbic_nco.sv",
+    "rtl/port/nbic_lock_detector.sv",
+    "rtl/port/nbic_tone_slot.sv",
+    "rtl/port/nbic_subtract_slice.sv",
+    "rtl/port/nbic_capture_writer.sv",
+    "rtl/port/nbic_port.sv",
+    "rtl/top/nbic_capture_buffer.sv",
+    "rtl/top/nbic_state_ram.sv",
+    "rtl/top/nbic_power_ram.sv",
+    "rtl/top/nbic_rx_io.sv",
+    "rtl/top/nbic_port_agent.sv",
+    "rtl/top/nbic_cfg_engine.sv",
+    "rtl/top/nbic_core_regs.sv",
+    "rtl/top/nbic_cordic.sv",
+    "rtl/top/nbic_goertzel.sv",
+    "rtl/top/nbic_picker_front.sv",
+    "rtl/top/nbic_picker_back.sv",
+    "rtl/top/nbic_sweep_ctrl.sv",
+    "rtl/top/nbic_top.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_rx0",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "clk_rx1",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "clk_rx2",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "clk_rx3",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "clk_rx4",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "clk_rx5",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "clk_rx6",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "clk_rx7",
+      "period_ns": 0.9409,
+      "target_ns": 0.9409
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx4_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx5_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx6_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx7_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "nbic_top_tb",
+    "files": [
+      "model/nbic_model_pkg.sv",
+      "tb/nbic_top_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=reset_min",
+      "+test=capture",
+      "+test=grid",
+      "+test=clock_loss",
+      "+test=picker",
+      "+test=access_reset"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nbic_model_pkg.sv",
+  "macros": [
+    "nbic_port",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/nbic_top.tcl",
+    "sdc": [
+      "constraints/nbic_top.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

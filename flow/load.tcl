@@ -1,0 +1,74 @@
+# ============================================================================
+# load.tcl    Common OpenROAD session set-up
+# ============================================================================
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/yosys/$level.tcl
+source $flow_dir/settings/$level.tcl
+
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+foreach lib [corner_libs SS] {
+    read_liberty $lib
+}
+foreach macro $macros {
+    read_liberty [dict get $macro_libs $macro]
+}
+foreach view $partition_views {
+    read_liberty $build_dir/../$view/abstract.lib
+}
+
+if {[info exists stage_input] && [file extension $stage_input] eq ".v"} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $macros {
+        read_lef [dict get $macro_lefs $macro]
+    }
+    foreach view $partition_views {
+        read_lef $build_dir/../$view/abstract.lef
+    }
+    read_verilog $stage_input
+    link_design $design
+} else {
+    read_db $stage_input
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+if {![info exists sdc_file]} {
+    set sdc_file $::env(SDC)
+}
+read_sdc $sdc_file
+
+# On-chip variation as sign-off applies it. The fakeram views are typical
+# only, so they take twice the cell derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+foreach macro $macros {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics estimate
+# ----------------------------------------------------------------------------
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set dont_use_lib_cells {}
+foreach pattern $dont_use_cells {
+    lappend dont_use_lib_cells {*}[get_lib_cells */$pattern]
+}
+set_dont_use $dont_use_lib_cells

@@ -1,0 +1,70 @@
+# ============================================================================
+# nbic_port.tcl    Flow settings of the port partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set partition_aspect      3.0
+set floorplan_utilization 0.48
+set core_margin           1.08
+set pin_layer_vertical    M5
+set pin_layer_horizontal  M4
+set pin_pitch             0.192
+set tap_distance          25
+set macro_row_halo        2
+set partition_views       {}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# One domain: each chain is given by its scan input and output, which are
+# ports or instance pins.
+set scan_enable_port scan_en
+set scan_domains {
+    clk_rx {
+        {scan_in[0] scan_out[0]}
+        {scan_in[1] scan_out[1]}
+        {scan_in[2] scan_out[2]}
+        {scan_in[3] scan_out[3]}
+    }
+}
+set sync_first_stage {*.meta$*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set max_routing_layer  M6
+set routing_adjustment 0.3
+set place_density      0.62
+set place_padding      0
+set port_buffer        BUFx4_ASAP7_75t_L
+set setup_margin       0
+set repair_tns_pct     20
+# One timing-driven pass late in placement, since each pass runs a full
+# repair_design (about 100 s at 48,000 cells).
+set timing_reweight_overflow 30
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin        10
+set hold_buffer_pct    8
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+set utilization_target    57
+set utilization_tolerance 3
+set pin_sides {
+    clk_rx     south
+    rst_rx_n   south
+    eq_sym*    south
+    scan_*     south
+    test_mode  south
+    fec_sym*   north
+    cap_*      north
+    acc_*      north
+}
