@@ -38,14 +38,17 @@
       "tb"
     ],
     "plusargs": [
-      "+test=track",
-      "+test=acquire",
-      "+test=lock",
-      "+test=capture",
-      "+test=access",
-      "+test=offer",
-      "+test=reset",
-      "+test=saturate"
+      "+test=track +seed=1",
+      "+test=track +seed=2",
+      "+test=acquire +seed=1",
+      "+test=acquire +seed=2",
+      "+test=lock +seed=1",
+      "+test=capture +seed=1",
+      "+test=access +seed=1",
+      "+test=offer +seed=1",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=saturate +seed=1"
     ],
     "seconds": 40
   },

@@ -4,6 +4,9 @@
 
 package nbic_pkg;
 
+    // Each level uses only part of the shared map
+    /* verilator lint_off UNUSEDPARAM */
+
     // ------------------------------------------------------------------------
     // Sizes
     // ------------------------------------------------------------------------
@@ -107,10 +110,10 @@ package nbic_pkg;
     localparam logic [2:0] SLOT_PHASE   = 3'd5;
 
     localparam logic [7:0]  PORT_VERSION       = 8'd1;
-    localparam logic [31:0] STEP_RESET         = 32'h0000_0904;
+    localparam logic [31:0] STEP_RESET         = 32'h0000_0402;
     localparam logic [31:0] LOCK_RESET         = 32'h0402_0304;
     localparam logic [13:0] RELEASE_MIN_RESET  = 14'd32;
-    localparam logic [31:0] LOOP_RESET         = 32'h0000_0E06;
+    localparam logic [31:0] LOOP_RESET         = 32'h0000_1106;
 
     // ------------------------------------------------------------------------
     // PAM4 slicer
@@ -163,5 +166,7 @@ package nbic_pkg;
     function automatic logic signed [TRIG_W-1:0] cosine_lookup(input logic [9:0] phase);
         cosine_lookup = sine_lookup(phase + 10'd256);
     endfunction
+
+    /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -27,11 +27,18 @@ module nbic_nco
     logic        [LANES-1:1][PHASE_W-1:0] offset;
     logic        [PHASE_W-1:0]    lane_phase [LANES];
     logic signed [WEIGHT_W-1:0]   phase_correction;
-    logic signed [WEIGHT_W-1:0]   integrator_correction;
+    logic        [31:0]           integrator_rounding;
+    logic signed [32:0]           integrator_rounded;
+    logic signed [32:0]           integrator_correction;
 
     assign freq_sum              = freq + integrator;
     assign phase_correction      = weight_q >>> kp;
-    assign integrator_correction = weight_q >>> ki;
+
+    // The integrator step is rounded, not floored: a floor drifts I by half
+    // an LSB each cycle, which beats the pull-in of small tones.
+    assign integrator_rounding   = (32'd1 << ki) >> 1;
+    assign integrator_rounded    = 33'(weight_q) + $signed({1'b0, integrator_rounding});
+    assign integrator_correction = integrator_rounded >>> ki;
 
     // ------------------------------------------------------------------------
     // Phase loop
@@ -52,7 +59,7 @@ module nbic_nco
             integrator <= '0;
             phase      <= '0;
         end else if (active) begin
-            integrator <= integrator - integrator_correction;
+            integrator <= integrator - integrator_correction[PHASE_W-1:0];
             phase      <= phase + freq_eff5 - phase_correction;
         end
     end
