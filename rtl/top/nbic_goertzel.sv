@@ -191,18 +191,108 @@ module nbic_goertzel
     assign sample = port_ok ? $signed(word_data[SYM_W*lane + 4 +: 6]) : 6'sd0;
 
     // ------------------------------------------------------------------------
+    // Multiplier arithmetic
+    // ------------------------------------------------------------------------
+    // Every product is a radix-4 Booth array reduced by carry-save adders, and
+    // a carry-propagate add never follows more than one adder level. Rows are
+    // built at the widest result and cut to each result's own width at its
+    // register, which is exact in two's complement.
+    localparam int ROW_W       = 43;
+    localparam int RECURSION_W = 38;
+
+    typedef logic [ROW_W-1:0] row_t;
+
+    // Booth row before its shift. Its negate bit is added in a row of its
+    // own, and negate turns every digit round so that the array sums -A*B.
+    function automatic row_t booth_row(input row_t multiplicand, input logic [2:0] bits, input logic negate);
+        logic one;
+        logic two;
+        row_t magnitude;
+        one       = bits[1] ^ bits[0];
+        two       = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+        magnitude = ({ROW_W{one}} & multiplicand) | ({ROW_W{two}} & (multiplicand << 1));
+        return magnitude ^ {ROW_W{bits[2] ^ negate}};
+    endfunction
+
+    // Three rows to two
+    function automatic logic [1:0][ROW_W-1:0] add3(input row_t a, input row_t b, input row_t c);
+        logic [1:0][ROW_W-1:0] result;
+        result[0] = a ^ b ^ c;
+        result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+        return result;
+    endfunction
+
+    // Four rows to two in two levels
+    function automatic logic [1:0][ROW_W-1:0] reduce_four(input logic [3:0][ROW_W-1:0] rows);
+        logic [1:0][ROW_W-1:0] first;
+        first = add3(rows[0], rows[1], rows[2]);
+        return add3(first[0], first[1], rows[3]);
+    endfunction
+
+    // Five rows to two in three levels
+    function automatic logic [1:0][ROW_W-1:0] reduce_five(input logic [4:0][ROW_W-1:0] rows);
+        logic [1:0][ROW_W-1:0] first;
+        first = add3(rows[0], rows[1], rows[2]);
+        return reduce_four({rows[4], rows[3], first});
+    endfunction
+
+    // Nine rows to two in four levels
+    function automatic logic [1:0][ROW_W-1:0] reduce_nine(input logic [8:0][ROW_W-1:0] rows);
+        logic [2:0][1:0][ROW_W-1:0] first;
+        logic [1:0][1:0][ROW_W-1:0] second;
+        logic [1:0][ROW_W-1:0]      third;
+        first[0]  = add3(rows[0], rows[1], rows[2]);
+        first[1]  = add3(rows[3], rows[4], rows[5]);
+        first[2]  = add3(rows[6], rows[7], rows[8]);
+        second[0] = add3(first[0][0], first[0][1], first[1][0]);
+        second[1] = add3(first[1][1], first[2][0], first[2][1]);
+        third     = add3(second[0][0], second[0][1], second[1][0]);
+        return add3(third[0], third[1], second[1][1]);
+    endfunction
+
+    // Eleven rows to four in three levels
+    function automatic logic [3:0][ROW_W-1:0] reduce_eleven(input logic [10:0][ROW_W-1:0] rows);
+        logic [2:0][1:0][ROW_W-1:0] first;
+        logic [1:0][1:0][ROW_W-1:0] second;
+        logic [1:0][1:0][ROW_W-1:0] third;
+        first[0]  = add3(rows[0], rows[1], rows[2]);
+        first[1]  = add3(rows[3], rows[4], rows[5]);
+        first[2]  = add3(rows[6], rows[7], rows[8]);
+        second[0] = add3(first[0][0], first[0][1], first[1][0]);
+        second[1] = add3(first[1][1], first[2][0], first[2][1]);
+        third[0]  = add3(second[0][0], second[0][1], rows[9]);
+        third[1]  = add3(second[1][0], second[1][1], rows[10]);
+        return {third[1], third[0]};
+    endfunction
+
+    // Booth rows of a 20-bit multiplier, the negate bits in the last row
+    function automatic logic [10:0][ROW_W-1:0] booth_rows(input row_t multiplicand, input logic [19:0] multiplier,
+                                                           input logic negate);
+        logic [20:0]               digits;
+        logic [10:0][ROW_W-1:0]    rows;
+        digits   = {multiplier, 1'b0};
+        rows[10] = '0;
+        for (int i = 0; i < 10; i++) begin
+            rows[i]         = booth_row(multiplicand, digits[2*i +: 3], negate) << (2 * i);
+            rows[10][2 * i] = digits[2*i + 2] ^ negate;
+        end
+        return rows;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Stage tags
     // ------------------------------------------------------------------------
     // Bins arrive every second cycle, so each tag register holds for two
     // cycles and is refreshed from the one before at half rate.
-    logic [12:0]        valid;
+    logic [14:0]        valid;
     tag_t               tag_read;
-    tag_t               tag_sum;
-    tag_t               tag_write;
+    tag_t               tag_product;
+    tag_t               tag_state;
     tag_t               tag_square;
-    tag_t               tag_clamp;
-    tag_t               tag_stream;
-    tag_t               tag_out;
+    tag_t               tag_coupling;
+    tag_t               tag_power;
+    tag_t               tag_average;
+    tag_t               tag_result;
     logic               first_read;
     logic signed [5:0]  sample_read;
 
@@ -210,7 +300,7 @@ module nbic_goertzel
         if (!rst_n) begin
             valid <= '0;
         end else begin
-            valid <= {valid[11:0], read_now};
+            valid <= {valid[13:0], read_now};
         end
     end
 
@@ -226,39 +316,45 @@ module nbic_goertzel
 
     always_ff @(posedge clk) begin
         if (valid[1]) begin
-            tag_sum <= tag_read;
+            tag_product <= tag_read;
         end
         if (valid[3]) begin
-            tag_write <= tag_sum;
+            tag_state <= tag_product;
         end
         if (valid[5]) begin
-            tag_square <= tag_write;
+            tag_square <= tag_state;
         end
         if (valid[7]) begin
-            tag_clamp <= tag_square;
+            tag_coupling <= tag_square;
         end
         if (valid[9]) begin
-            tag_stream <= tag_clamp;
+            tag_power <= tag_coupling;
         end
         if (valid[11]) begin
-            tag_out <= tag_stream;
+            tag_average <= tag_power;
+        end
+        if (valid[13]) begin
+            tag_result <= tag_average;
         end
     end
 
     // ------------------------------------------------------------------------
     // Bin recursion
     // ------------------------------------------------------------------------
-    logic signed [COEF_W-1:0]  coef_1;
-    logic signed [STATE_W-1:0] s1_1;
-    logic signed [STATE_W-1:0] s2_1;
-    logic signed [5:0]         sample_1;
-    logic signed [28:0]        product_low;
-    logic signed [27:0]        product_high;
-    logic signed [STATE_W-1:0] offset;
-    logic signed [STATE_W-1:0] recursion;
-    logic signed [COEF_W-1:0]  coef_3;
-    logic signed [STATE_W-1:0] s0_3;
-    logic signed [STATE_W-1:0] s1_3;
+    logic signed [COEF_W-1:0]           coef_1;
+    logic signed [STATE_W-1:0]          s1_1;
+    logic signed [STATE_W-1:0]          s2_1;
+    logic signed [5:0]                  sample_1;
+    logic        [COEF_W:0]             coef_digits;
+    logic        [8:0][ROW_W-1:0]       recursion_rows;
+    logic        [1:0][ROW_W-1:0]       recursion_partial;
+    logic        [1:0][RECURSION_W-1:0] product;
+    logic signed [STATE_W-1:0]          offset;
+    logic        [1:0][ROW_W-1:0]       recursion_pair;
+    logic signed [STATE_W-1:0]          recursion;
+    logic signed [COEF_W-1:0]           coef_3;
+    logic signed [STATE_W-1:0]          s0_3;
+    logic signed [STATE_W-1:0]          s1_3;
 
     // Only the first-visit clear sits between the macro and these registers
     always_ff @(posedge clk) begin
@@ -270,15 +366,29 @@ module nbic_goertzel
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (valid[2]) begin
-            product_low  <= 29'(coef_1) * 29'($signed({1'b0, s1_1[11:0]}));
-            product_high <= 28'(coef_1) * 28'($signed(s1_1[23:12]));
-            offset       <= STATE_W'(sample_1) - s2_1;
+    // coef * s1, Booth digits taken from the coefficient
+    always_comb begin
+        coef_digits       = {coef_1, 1'b0};
+        recursion_rows[8] = '0;
+        for (int i = 0; i < COEF_W / 2; i++) begin
+            recursion_rows[i]        = booth_row(ROW_W'(s1_1), coef_digits[2*i +: 3], 1'b0) << (2 * i);
+            recursion_rows[8][2 * i] = coef_digits[2*i + 2];
         end
     end
 
-    assign recursion = STATE_W'((38'({product_high, 12'd0}) + 38'(product_low) + 38'({offset, 14'd0})) >> 14);
+    assign recursion_partial = reduce_nine(recursion_rows);
+
+    always_ff @(posedge clk) begin
+        if (valid[2]) begin
+            product[0] <= RECURSION_W'(recursion_partial[0]);
+            product[1] <= RECURSION_W'(recursion_partial[1]);
+            offset     <= STATE_W'(sample_1) - s2_1;
+        end
+    end
+
+    // s0 is bits 37:14 of coef * s1 + (offset << 14)
+    assign recursion_pair = add3(ROW_W'({offset, 14'd0}), ROW_W'(product[1]), ROW_W'(product[0]));
+    assign recursion      = STATE_W'(RECURSION_W'(recursion_pair[0] + recursion_pair[1]) >> 14);
 
     // Coefficient load shares the write-back registers
     always_ff @(posedge clk) begin
@@ -314,147 +424,152 @@ module nbic_goertzel
         end else if (read_now) begin
             state_address <= bin;
         end else if (valid[4]) begin
-            state_address <= tag_write.bin;
+            state_address <= tag_state.bin;
         end
     end
 
     // ------------------------------------------------------------------------
     // Last-symbol power
     // ------------------------------------------------------------------------
-    // Bins arrive every second cycle, so each multiplier serves two products
-    // per bin: the square unit takes u*u then v*v, the coupling unit takes
-    // coef*u then w*v.
-    logic                      u_step;
-    logic                      v_step;
-    logic                      v_sum_step;
-    logic                      wv_step;
-    logic                      full_step;
-    logic                      old_step;
-    logic                      clamp_step;
-    logic                      average_step;
-    logic signed [19:0]        u;
-    logic signed [19:0]        v;
-    logic signed [19:0]        v_held;
-    logic signed [19:0]        square_operand;
-    logic signed [21:0]        coupling_operand;
-    logic signed [19:0]        coupling_factor;
-    logic signed [30:0]        square_low;
-    logic signed [29:0]        square_high;
-    logic signed [39:0]        square_next;
-    logic signed [39:0]        square_u;
-    logic signed [39:0]        square_v;
-    logic signed [32:0]        coupling_low;
-    logic signed [31:0]        coupling_high;
-    logic signed [21:0]        w_next;
-    logic signed [21:0]        w;
-    logic signed [40:0]        square_sum;
-    logic signed [42:0]        power_full;
-    logic        [POWER_W-1:0] power_clamped;
-    logic        [POWER_W-1:0] power;
-    logic        [POWER_W-1:0] old_average;
-    logic signed [POWER_W:0]   difference;
-    logic        [POWER_W-1:0] blended;
-    logic        [POWER_W-1:0] average;
+    // Step k is the k-th cycle after the last-symbol state is ready. Bins
+    // arrive every second cycle, so each multiplier serves two products per
+    // bin: the square unit takes u*u at step 0 and v*v at step 1, the
+    // coupling unit takes coef*u at step 0 and w*v at step 3. The sum
+    // u*u + v*v - w*v stays in carry-save form up to the power register.
+    logic [10:0]                        step;
+    logic signed [19:0]                 u;
+    logic signed [19:0]                 v;
+    logic signed [19:0]                 v_held;
 
-    assign u_step       = valid[4] && tag_write.last;
-    assign v_step       = valid[5] && tag_write.last;
-    assign v_sum_step   = valid[6] && tag_square.last;
-    assign wv_step      = valid[7] && tag_square.last;
-    assign full_step    = valid[8] && tag_clamp.last;
-    assign old_step     = valid[9] && tag_clamp.last;
-    assign clamp_step   = valid[10] && tag_stream.last;
-    assign average_step = valid[11] && tag_stream.last;
+    assign step[0]  = valid[4] && tag_state.last;
+    assign step[1]  = valid[5] && tag_state.last;
+    assign step[2]  = valid[6] && tag_square.last;
+    assign step[3]  = valid[7] && tag_square.last;
+    assign step[4]  = valid[8] && tag_coupling.last;
+    assign step[5]  = valid[9] && tag_coupling.last;
+    assign step[6]  = valid[10] && tag_power.last;
+    assign step[7]  = valid[11] && tag_power.last;
+    assign step[8]  = valid[12] && tag_average.last;
+    assign step[9]  = valid[13] && tag_average.last;
+    assign step[10] = valid[14] && tag_result.last;
 
     assign u = s0_3[23:4];
     assign v = s1_3[23:4];
 
+    always_ff @(posedge clk) begin
+        if (step[1]) begin
+            v_held <= v;
+        end
+    end
+
     // Square unit
-    assign square_operand = valid[4] ? u : v;
+    logic signed [19:0]                 square_operand;
+    logic        [3:0][ROW_W-1:0]       square_partial;
+    logic        [1:0][ROW_W-1:0]       square;
+    logic        [1:0][ROW_W-1:0]       square_u;
+    logic        [1:0][ROW_W-1:0]       square_sum;
 
     always_ff @(posedge clk) begin
-        if (u_step || v_step) begin
-            square_low  <= 31'(square_operand) * 31'($signed({1'b0, square_operand[9:0]}));
-            square_high <= 30'(square_operand) * 30'($signed(square_operand[19:10]));
+        if (step[0] || step[1]) begin
+            square_operand <= step[0] ? u : v;
         end
     end
 
-    assign square_next = 40'({square_high, 10'd0}) + 40'(square_low);
-
     always_ff @(posedge clk) begin
-        if (v_step) begin
-            square_u <= square_next;
-            v_held   <= v;
+        if (step[1] || step[2]) begin
+            square_partial <= reduce_eleven(booth_rows(ROW_W'(square_operand), square_operand, 1'b0));
         end
-        if (v_sum_step) begin
-            square_v <= square_next;
+        if (step[2] || step[3]) begin
+            square <= reduce_four(square_partial);
         end
-    end
-
-    // Coupling unit
-    assign coupling_operand = valid[4] ? 22'(coef_3) : w;
-    assign coupling_factor  = valid[4] ? u : v_held;
-
-    always_ff @(posedge clk) begin
-        if (u_step || wv_step) begin
-            coupling_low  <= 33'(coupling_operand) * 33'($signed({1'b0, coupling_factor[9:0]}));
-            coupling_high <= 32'(coupling_operand) * 32'($signed(coupling_factor[19:10]));
+        if (step[3]) begin
+            square_u <= square;
+        end
+        if (step[4]) begin
+            square_sum <= reduce_four({square_u, square});
         end
     end
 
-    assign w_next = 22'((36'({coupling_high, 10'd0}) + 36'(coupling_low)) >> 14);
+    // Coupling unit, with w*v taken negative
+    logic signed [21:0]                 coupling_multiplicand;
+    logic signed [19:0]                 coupling_multiplier;
+    logic                               coupling_negate;
+    logic        [3:0][ROW_W-1:0]       coupling_rows;
+    logic        [1:0][ROW_W-1:0]       coupling_rows_pair;
+    logic        [2:0][ROW_W-1:0]       coupling_partial;
+    logic        [1:0][ROW_W-1:0]       coupling_pair;
+    logic signed [21:0]                 w;
+    logic        [1:0][ROW_W-1:0]       power_pair;
 
     always_ff @(posedge clk) begin
-        if (v_step) begin
-            w <= w_next;
+        if (step[0]) begin
+            coupling_multiplicand <= 22'(coef_3);
+            coupling_multiplier   <= u;
+            coupling_negate       <= 1'b0;
+        end else if (step[3]) begin
+            coupling_multiplicand <= w;
+            coupling_multiplier   <= v_held;
+            coupling_negate       <= 1'b1;
+        end
+    end
+
+    assign coupling_rows      = reduce_eleven(booth_rows(ROW_W'(coupling_multiplicand), coupling_multiplier,
+                                                         coupling_negate));
+    assign coupling_rows_pair = add3(coupling_rows[0], coupling_rows[1], coupling_rows[2]);
+
+    always_ff @(posedge clk) begin
+        if (step[1] || step[4]) begin
+            coupling_partial <= {coupling_rows[3], coupling_rows_pair};
+        end
+    end
+
+    assign coupling_pair = add3(coupling_partial[0], coupling_partial[1], coupling_partial[2]);
+
+    always_ff @(posedge clk) begin
+        if (step[2]) begin
+            w <= 22'(36'(coupling_pair[0] + coupling_pair[1]) >> 14);
+        end
+        if (step[5]) begin
+            power_pair <= reduce_five({square_sum, coupling_partial});
         end
     end
 
     // Power
+    logic signed [ROW_W-1:0]            power_full;
+    logic        [POWER_W-1:0]          power_clamped;
+    logic        [POWER_W-1:0]          power;
+    logic        [POWER_W-1:0]          old_average;
+    logic signed [POWER_W:0]            difference;
+    logic        [POWER_W-1:0]          average;
+
     always_ff @(posedge clk) begin
-        if (wv_step) begin
-            square_sum <= 41'(square_u) + 41'(square_v);
+        if (step[6]) begin
+            power_full <= power_pair[0] + power_pair[1];
         end
     end
 
+    // Old word and clamp
     always_ff @(posedge clk) begin
-        if (full_step) begin
-            power_full <= 43'(square_sum) - 43'($signed({coupling_high, 10'd0})) - 43'(coupling_low);
+        if (step[7]) begin
+            old_average   <= power_read_data[port];
+            power_clamped <= power_full[ROW_W-1] ? '0 : (power_full[ROW_W-2:POWER_W] != '0) ? '1 : power_full[POWER_W-1:0];
         end
     end
 
+    // Average
     always_ff @(posedge clk) begin
-        if (old_step) begin
-            old_average <= power_read_data[port];
-        end
-    end
-
-    // Clamp and average
-    always_comb begin
-        if (power_full[42]) begin
-            power_clamped = '0;
-        end else if (power_full[41:32] != '0) begin
-            power_clamped = '1;
-        end else begin
-            power_clamped = power_full[31:0];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (clamp_step) begin
+        if (step[8]) begin
             power      <= power_clamped;
             difference <= $signed({1'b0, power_clamped}) - $signed({1'b0, old_average});
         end
     end
 
-    // The old word has moved on by now, so it is rebuilt as power - difference
-    assign blended = POWER_W'($signed({1'b0, power}) - difference + (difference >>> shift));
-
     always_ff @(posedge clk) begin
-        if (average_step) begin
+        if (step[9]) begin
             if (!average_ok || (shift == '0)) begin
                 average <= power;
             end else begin
-                average <= blended;
+                average <= POWER_W'($signed({1'b0, old_average}) + (difference >>> shift));
             end
         end
     end
@@ -466,50 +581,56 @@ module nbic_goertzel
     logic [2*STATE_W-1:0] stream_hold_2;
     logic [2*STATE_W-1:0] stream_hold_3;
     logic [2*STATE_W-1:0] stream_hold_4;
+    logic [2*STATE_W-1:0] stream_hold_5;
 
     always_ff @(posedge clk) begin
-        if (u_step) begin
+        if (step[0]) begin
             stream_hold_1 <= {s0_3, s1_3};
         end
-        if (v_sum_step) begin
+        if (step[2]) begin
             stream_hold_2 <= stream_hold_1;
         end
-        if (full_step) begin
+        if (step[4]) begin
             stream_hold_3 <= stream_hold_2;
         end
-        if (clamp_step) begin
+        if (step[6]) begin
             stream_hold_4 <= stream_hold_3;
+        end
+        if (step[8]) begin
+            stream_hold_5 <= stream_hold_4;
         end
     end
 
-    assign stream_valid   = valid[12] && tag_out.last;
+    assign stream_valid   = step[10];
     assign stream_enable  = port_ok && average_ok;
-    assign stream_last    = tag_out.final_bin;
-    assign stream_bin     = tag_out.bin;
+    assign stream_last    = tag_result.final_bin;
+    assign stream_bin     = tag_result.bin;
     assign stream_power   = power;
     assign stream_average = average;
-    assign stream_s0      = stream_hold_4[2*STATE_W-1:STATE_W];
-    assign stream_s1      = stream_hold_4[STATE_W-1:0];
+    assign stream_s0      = stream_hold_5[2*STATE_W-1:STATE_W];
+    assign stream_s1      = stream_hold_5[STATE_W-1:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pass_done <= 1'b0;
         end else begin
-            pass_done <= valid[12] && tag_out.final_bin;
+            pass_done <= valid[14] && tag_result.final_bin;
         end
     end
 
     // ------------------------------------------------------------------------
     // Bin power macro access
     // ------------------------------------------------------------------------
+    // The old word is read at step 5 and the new one written at step 10, so
+    // engine reads and writes keep to opposite cycles.
     logic power_read_now;
     logic power_write_now;
     logic host_issue;
     logic host_reading;
     logic host_capture;
 
-    assign power_read_now  = valid[7] && tag_square.last;
-    assign power_write_now = valid[12] && tag_out.last;
+    assign power_read_now  = step[5];
+    assign power_write_now = step[10];
     assign host_issue      = host_request && !power_read_now && !power_write_now
                              && !host_reading && !host_capture && !host_done;
 
@@ -542,9 +663,9 @@ module nbic_goertzel
 
     always_ff @(posedge clk) begin
         if (power_read_now) begin
-            power_address <= tag_square.bin;
+            power_address <= tag_coupling.bin;
         end else if (power_write_now) begin
-            power_address <= tag_out.bin;
+            power_address <= tag_result.bin;
         end else if (host_issue) begin
             power_address <= host_bin;
         end
