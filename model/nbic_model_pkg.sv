@@ -442,7 +442,6 @@ package nbic_model_pkg;
             state.lock_reg      = LOCK_RESET;
             state.release_min   = RELEASE_MIN_RESET;
             state.loop_reg      = LOOP_RESET;
-            state.rdata         = '0;
             return state;
         endfunction
 

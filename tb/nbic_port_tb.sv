@@ -376,8 +376,6 @@ module nbic_port_tb;
             fail($sformatf("acc_ack %b, expected %b", acc_ack, ack_ref));
         if (ack_ref && acc_rdata !== model.acc_rdata())
             fail($sformatf("acc_rdata dut %h model %h", acc_rdata, model.acc_rdata()));
-        if (reset_edge && acc_rdata !== 32'd0)
-            fail($sformatf("acc_rdata %h after a reset edge", acc_rdata));
 
         if (power_on)
             power_update();

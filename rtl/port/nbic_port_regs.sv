@@ -104,10 +104,10 @@ module nbic_port_regs
         end
     end
 
+    // Read data has no reset: a read that executed just before a port reset
+    // is still answered with its data while the core sees the old ack.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            acc_rdata <= '0;
-        end else if (execute) begin
+        if (execute) begin
             acc_rdata <= acc_write ? reply : read_value;
         end
     end
