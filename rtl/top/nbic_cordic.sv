@@ -22,6 +22,8 @@ module nbic_cordic
     localparam logic signed [19:0] HALF_TURN  = 20'sd131072;
 
     logic               busy;
+    logic               shifting;
+    logic               folding;
     logic               vectoring;
     logic        [1:0]  quadrant;
     logic        [3:0]  step;
@@ -30,7 +32,12 @@ module nbic_cordic
     logic signed [19:0] z;
     logic signed [27:0] x_shifted;
     logic signed [27:0] y_shifted;
+    logic signed [27:0] x_operand;
+    logic signed [27:0] y_operand;
+    logic        [9:0]  z_operand;
+    logic               z_carry;
     logic signed [19:0] step_angle;
+    logic               turn_up;
     logic               rotate_up;
     logic signed [17:0] x_short;
     logic signed [17:0] y_short;
@@ -38,27 +45,47 @@ module nbic_cordic
     // Control
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            busy <= 1'b0;
-            done <= 1'b0;
-            step <= '0;
+            busy     <= 1'b0;
+            shifting <= 1'b0;
+            folding  <= 1'b0;
+            done     <= 1'b0;
+            step     <= '0;
         end else begin
-            done <= busy && (step == 4'(CORDIC_STEPS - 1));
+            folding <= busy && !shifting && (step == 4'(CORDIC_STEPS - 1));
+            done    <= folding;
             if (start) begin
-                busy <= 1'b1;
-                step <= '0;
+                busy     <= 1'b1;
+                shifting <= 1'b1;
+                step     <= '0;
             end else if (busy) begin
-                busy <= (step != 4'(CORDIC_STEPS - 1));
-                step <= step + 4'd1;
+                shifting <= !shifting;
+                if (!shifting) begin
+                    busy <= (step != 4'(CORDIC_STEPS - 1));
+                    step <= step + 4'd1;
+                end
             end
         end
     end
 
-    // Micro-rotation
+    // Each micro-rotation takes two cycles, so that the barrel shifter and
+    // the 28-bit adders never share one. The first shifts the operands,
+    // inverts those to be subtracted and adds the low half of the angle. The
+    // second only adds, with the carry in completing each subtraction.
     assign x_shifted  = x >>> step;
     assign y_shifted  = y >>> step;
-    assign step_angle = cordic_angle(32'(step));
-    assign rotate_up  = vectoring ? y[27] : !z[19];
+    assign turn_up    = vectoring ? y[27] : !z[19];
+    assign step_angle = turn_up ? ~cordic_angle(32'(step)) : cordic_angle(32'(step));
 
+    always_ff @(posedge clk) begin
+        if (busy && shifting) begin
+            rotate_up <= turn_up;
+            x_operand <= turn_up ? ~y_shifted : y_shifted;
+            y_operand <= turn_up ? x_shifted : ~x_shifted;
+            z_operand <= step_angle[19:10];
+        end
+    end
+
+    // Micro-rotation
     always_ff @(posedge clk) begin
         if (start) begin
             vectoring <= vector_mode;
@@ -76,16 +103,12 @@ module nbic_cordic
                 y <= vector_im;
                 z <= '0;
             end
+        end else if (busy && shifting) begin
+            {z_carry, z[9:0]} <= {1'b0, z[9:0]} + {1'b0, step_angle[9:0]} + 11'(turn_up);
         end else if (busy) begin
-            if (rotate_up) begin
-                x <= x - y_shifted;
-                y <= y + x_shifted;
-                z <= z - step_angle;
-            end else begin
-                x <= x + y_shifted;
-                y <= y - x_shifted;
-                z <= z + step_angle;
-            end
+            x        <= x + x_operand + 28'(rotate_up);
+            y        <= y + y_operand + 28'(!rotate_up);
+            z[19:10] <= z[19:10] + z_operand + 10'(z_carry);
         end
     end
 
@@ -93,25 +116,27 @@ module nbic_cordic
     assign x_short = x[17:0];
     assign y_short = y[17:0];
 
-    always_comb begin
-        case (quadrant)
-            2'd0: begin
-                cosine = x_short;
-                sine   = y_short;
-            end
-            2'd1: begin
-                cosine = -y_short;
-                sine   = x_short;
-            end
-            2'd2: begin
-                cosine = -x_short;
-                sine   = -y_short;
-            end
-            default: begin
-                cosine = y_short;
-                sine   = -x_short;
-            end
-        endcase
+    always_ff @(posedge clk) begin
+        if (folding) begin
+            case (quadrant)
+                2'd0: begin
+                    cosine <= x_short;
+                    sine   <= y_short;
+                end
+                2'd1: begin
+                    cosine <= -y_short;
+                    sine   <= x_short;
+                end
+                2'd2: begin
+                    cosine <= -x_short;
+                    sine   <= -y_short;
+                end
+                default: begin
+                    cosine <= y_short;
+                    sine   <= -x_short;
+                end
+            endcase
+        end
     end
 
     assign magnitude = x;

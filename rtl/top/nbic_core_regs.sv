@@ -64,6 +64,7 @@ module nbic_core_regs
     logic [15:0]         set_scale;
     logic [PORTS-1:0]    set_enable;
     logic [15:0]         header_errors;
+    logic                header_error_seen;
     logic [15:0]         offers_made;
     logic [15:0]         offers_accepted;
     logic [31:0]         port_state;
@@ -203,13 +204,23 @@ module nbic_core_regs
     // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
+    // A sync error is decoded from the cfg_in pins late in the cycle, so it
+    // is registered before it reaches the counter and its clock gate.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            header_error_seen <= 1'b0;
+        end else begin
+            header_error_seen <= header_error;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             header_errors   <= '0;
             offers_made     <= '0;
             offers_accepted <= '0;
         end else begin
-            if (header_error && (header_errors != '1)) begin
+            if (header_error_seen && (header_errors != '1)) begin
                 header_errors <= header_errors + 16'd1;
             end
             if (offer_made && (offers_made != '1)) begin
@@ -243,6 +254,8 @@ module nbic_core_regs
     always_ff @(posedge clk) begin
         if (power_request && power_done) begin
             rdata <= power_data;
+        end else if (write_now) begin
+            rdata <= '0;
         end else if (execute) begin
             case (address)
                 CORE_ID:             rdata <= ID_VALUE;

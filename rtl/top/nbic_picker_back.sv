@@ -53,6 +53,7 @@ module nbic_picker_back
         GRID,
         READ_STATUS,
         READ_FREQ,
+        COMPARE,
         ROTATE,
         PRODUCT_RE,
         PRODUCT_IM,
@@ -97,10 +98,17 @@ module nbic_picker_back
 
     assign cursor_index  = cursor[INDEX_W-1:0];
     assign cursor_engine = (cursor_index >= INDEX_W'(SLOTS));
-    assign port          = port_copy[cursor_engine];
     assign bin           = candidate_bin[cursor_index];
     assign s0            = candidate_s0[cursor_index];
     assign s1            = candidate_s1[cursor_index];
+
+    // The candidate's port is held in a register, since it selects the
+    // agent replies at the start of the slot survey paths.
+    always_ff @(posedge clk) begin
+        if (step == SELECT) begin
+            port <= port_copy[cursor_engine];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Shift-and-add multiplier
@@ -110,9 +118,14 @@ module nbic_picker_back
     logic signed [23:0]             multiplier;
     logic                           multiply_busy;
     logic                           multiply_done;
+    logic                           multiply_sign;
     logic [4:0]                     multiply_count;
-    logic signed [51:0]             addend;
-    logic signed [23:0]             multiplier_bits;
+    logic signed [27:0]             factor;
+    logic signed [28:0]             partial;
+    logic [23:0]                    partial_low;
+    logic signed [28:0]             addend;
+    logic                           carry;
+    logic signed [28:0]             sum;
     logic signed [51:0]             product;
 
     always_ff @(posedge clk) begin
@@ -129,22 +142,31 @@ module nbic_picker_back
         end
     end
 
-    // The sign bit of the multiplier carries negative weight
+    // The partial sum shifts right past a fixed 29-bit adder, and the
+    // multiplier bits leave partial_low as the product bits enter it. The
+    // addend of each step is prepared in the step before, and the sign bit
+    // of the multiplier carries negative weight.
+    assign multiply_sign = (multiply_count == 5'd22);
+    assign sum           = partial + addend + 29'(carry);
+
     always_ff @(posedge clk) begin
         if (multiply_start) begin
-            multiply_count  <= '0;
-            addend          <= 52'(multiplicand);
-            multiplier_bits <= multiplier;
-            product         <= '0;
+            multiply_count <= '0;
+            factor         <= multiplicand;
+            addend         <= multiplier[0] ? 29'(multiplicand) : '0;
+            carry          <= 1'b0;
+            partial        <= '0;
+            partial_low    <= multiplier;
         end else if (multiply_busy) begin
-            multiply_count  <= multiply_count + 5'd1;
-            addend          <= addend <<< 1;
-            multiplier_bits <= multiplier_bits >>> 1;
-            if (multiplier_bits[0]) begin
-                product <= (multiply_count == 5'd23) ? product - addend : product + addend;
-            end
+            multiply_count <= multiply_count + 5'd1;
+            addend         <= {29{partial_low[1]}} & ({29{multiply_sign}} ^ 29'(factor));
+            carry          <= partial_low[1] && multiply_sign;
+            partial        <= sum >>> 1;
+            partial_low    <= {sum[0], partial_low[23:1]};
         end
     end
+
+    assign product = {partial[27:0], partial_low};
 
     // ------------------------------------------------------------------------
     // Candidate state
@@ -154,24 +176,51 @@ module nbic_picker_back
     logic                           slot_active;
     logic                           free_found;
     logic [3:0]                     free_slot;
-    logic [PHASE_W-1:0]             distance;
+    logic [PHASE_W-1:0]             distance_forward;
+    logic [PHASE_W-1:0]             distance_backward;
     logic [PHASE_W-1:0]             distance_abs;
     logic signed [27:0]             product_scaled;
     logic [AMP_W-1:0]               amplitude;
     logic                           access_step;
-    logic                           access_ok;
+    logic                           answer_taken;
+    logic                           answered;
+    logic                           answer_ok;
     logic [PHASE_W-1:0]             reply;
     logic                           last_slot;
 
     assign access_step = (step == READ_STATUS) || (step == READ_FREQ)
                          || (step == WRITE_FREQ) || (step == WRITE_AMPPH)
                          || (step == WRITE_OFFER);
-    assign access_ok   = (access_status[port] == STATUS_OK);
-    assign reply       = access_rdata[port][PHASE_W-1:0];
     assign last_slot   = (slot == 4'(SLOTS - 1));
 
-    assign distance     = frequency - reply;
-    assign distance_abs = distance[PHASE_W-1] ? -distance : distance;
+    // Agent replies are registered before any decision. The request drops in
+    // the cycle after the answer, as the agent expects.
+    assign answer_taken = access_step && !answered && access_done[port];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            answered <= 1'b0;
+        end else begin
+            answered <= answer_taken;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (answer_taken) begin
+            answer_ok <= (access_status[port] == STATUS_OK);
+            reply     <= access_rdata[port][PHASE_W-1:0];
+        end
+    end
+
+    // Distance to an active slot, taken while the frequency read is answered
+    assign distance_forward  = frequency - reply;
+    assign distance_backward = reply - frequency;
+
+    always_ff @(posedge clk) begin
+        if ((step == READ_FREQ) && answered) begin
+            distance_abs <= distance_forward[PHASE_W-1] ? distance_backward : distance_forward;
+        end
+    end
 
     assign product_scaled = product[43:16];
 
@@ -214,30 +263,33 @@ module nbic_picker_back
                 end
             end
             READ_STATUS: begin
-                if (access_done[port]) begin
-                    next_step = access_ok ? READ_FREQ : SELECT;
+                if (answered) begin
+                    next_step = answer_ok ? READ_FREQ : SELECT;
                 end
             end
             READ_FREQ: begin
-                if (access_done[port]) begin
-                    if (!access_ok || conflict) begin
-                        next_step = SELECT;
-                    end else if (!last_slot) begin
-                        next_step = READ_STATUS;
-                    end else if (free_found || !slot_active) begin
-                        next_step = ROTATE;
-                    end else begin
-                        next_step = SELECT;
-                    end
+                if (answered) begin
+                    next_step = answer_ok ? COMPARE : SELECT;
+                end
+            end
+            COMPARE: begin
+                if (conflict) begin
+                    next_step = SELECT;
+                end else if (!last_slot) begin
+                    next_step = READ_STATUS;
+                end else if (free_found || !slot_active) begin
+                    next_step = ROTATE;
+                end else begin
+                    next_step = SELECT;
                 end
             end
             WRITE_FREQ, WRITE_AMPPH: begin
-                if (access_done[port]) begin
-                    next_step = access_ok ? step_t'(step + 4'd1) : SELECT;
+                if (answered) begin
+                    next_step = answer_ok ? step_t'(step + 4'd1) : SELECT;
                 end
             end
             default: begin
-                if (access_done[port]) begin
+                if (answered) begin
                     next_step = SELECT;
                 end
             end
@@ -265,9 +317,9 @@ module nbic_picker_back
         if (step == GRID) begin
             slot       <= '0;
             free_found <= 1'b0;
-        end else if ((step == READ_STATUS) && access_done[port]) begin
+        end else if ((step == READ_STATUS) && answered) begin
             slot_active <= reply[0];
-        end else if ((step == READ_FREQ) && access_done[port]) begin
+        end else if (step == COMPARE) begin
             slot <= slot + 4'd1;
             if (!free_found && !slot_active) begin
                 free_found <= 1'b1;
@@ -277,14 +329,34 @@ module nbic_picker_back
     end
 
     // Arithmetic results
+    // The grid frequency and the real part are each added in two halves on
+    // consecutive cycles. The product holds through the second, because the
+    // next multiply starts no earlier than that cycle.
+    logic                           frequency_high;
+    logic                           real_high;
+    logic                           half_carry;
+    logic signed [27:0]             s0_wide;
+
+    assign s0_wide = 28'(s0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            frequency_high <= 1'b0;
+            real_high      <= 1'b0;
+        end else begin
+            frequency_high <= multiply_done && (step == GRID);
+            real_high      <= multiply_done && (step == PRODUCT_RE);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (multiply_done) begin
             case (step)
                 GRID: begin
-                    frequency <= grid_base + product[PHASE_W-1:0];
+                    {half_carry, frequency[11:0]} <= {1'b0, grid_base[11:0]} + {1'b0, product[11:0]};
                 end
                 PRODUCT_RE: begin
-                    cordic_re <= 28'(s0) - product_scaled;
+                    {half_carry, cordic_re[13:0]} <= {1'b0, s0_wide[13:0]} + {1'b0, ~product_scaled[13:0]} + 15'd1;
                 end
                 PRODUCT_IM: begin
                     cordic_im <= product_scaled;
@@ -293,6 +365,12 @@ module nbic_picker_back
                     amplitude <= (product[51:30] != '0) ? '1 : product[29:16];
                 end
             endcase
+        end
+        if (frequency_high) begin
+            frequency[23:12] <= grid_base[23:12] + product[23:12] + 12'(half_carry);
+        end
+        if (real_high) begin
+            cordic_re[27:14] <= s0_wide[27:14] + ~product_scaled[27:14] + 14'(half_carry);
         end
     end
 
@@ -327,7 +405,7 @@ module nbic_picker_back
     // ------------------------------------------------------------------------
     // Port accesses
     // ------------------------------------------------------------------------
-    assign access_request = access_step ? (PORTS'(1) << port) : '0;
+    assign access_request = (access_step && !answered) ? (PORTS'(1) << port) : '0;
     assign access_write   = (step == WRITE_FREQ) || (step == WRITE_AMPPH) || (step == WRITE_OFFER);
 
     always_comb begin
@@ -355,7 +433,7 @@ module nbic_picker_back
         endcase
     end
 
-    assign offer_made     = (step == WRITE_OFFER) && access_done[port];
-    assign offer_accepted = offer_made && access_ok && reply[0];
+    assign offer_made     = (step == WRITE_OFFER) && answered;
+    assign offer_accepted = offer_made && answer_ok && reply[0];
 
 endmodule

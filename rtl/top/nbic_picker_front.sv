@@ -37,6 +37,7 @@ module nbic_picker_front
         logic [STATE_W-1:0] s1;
     } peak_t;
 
+    logic [POWER_W-1:0]     threshold_copy;
     peak_t                  pending;
     logic                   pending_ok;
     logic                   flush;
@@ -50,6 +51,17 @@ module nbic_picker_front
     logic  [SLOTS:0]        beats_before;
     logic  [SLOTS-1:0]      valid_grown;
 
+    // Each front end keeps its own copy of the threshold, which changes only
+    // at a sweep start, to keep the long wire from the register file out of
+    // the qualification path. The copy loads only while this engine's stream
+    // is enabled, which is the only time it is used, so that synthesis cannot
+    // merge the two copies into one.
+    always_ff @(posedge clk) begin
+        if (stream_enable) begin
+            threshold_copy <= threshold;
+        end
+    end
+
     assign beat.bin     = stream_bin;
     assign beat.average = stream_average;
     assign beat.s0      = stream_s0;
@@ -58,8 +70,8 @@ module nbic_picker_front
     // A bin qualifies on its own and on its lower neighbour here, and on its
     // upper neighbour when the next beat arrives.
     assign beat_ok = stream_enable
-                     && (stream_average > threshold)
-                     && (stream_power > threshold)
+                     && (stream_average > threshold_copy)
+                     && (stream_power > threshold_copy)
                      && ((stream_bin == '0) || (stream_average > pending.average));
 
     assign insert = pending_ok
