@@ -8,9 +8,11 @@ greylock-nbic Integration Notes
 greylock-nbic sits between the eight equalizers and the FEC decoders of the
 PHY. It takes five 10-bit soft symbols per clk_rxN cycle from each equalizer
 and returns them to the FEC decoder three cycles later with the tracked tones
-removed. It is configured in band over two 32-bit valid/ready streams on
-clk_core. The ports and registers are specified in the greylock-nbic
-Interface Specification.
+removed. Each port tracks one tone in this revision (PORT_INFO bits 3:0 give
+the count). A sweep of all eight ports takes 1,310,935 clk_core cycles
+(1.234 ms) at the default settings. The block is configured in band over two
+32-bit valid/ready streams on clk_core. The ports and registers are specified
+in the greylock-nbic Interface Specification.
 
 2 Clocks
 ========
@@ -133,8 +135,8 @@ it. The other ports are not affected.
 If the reset is not asserted, the first access or capture of the port times
 out (255 or 1023 clk_core cycles) and the block marks the port lost. A lost
 port answers every access at once with TIMEOUT and is skipped by the sweep
-until its reset is seen. A TIMEOUT status therefore means that the chip must
-reset the port.
+until its reset is seen or the core is reset. A TIMEOUT status therefore means
+that the chip must reset the port.
 
 8 Power
 =======

@@ -105,7 +105,7 @@ edge that faces capture buffer N.
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
 |                 | cap_waddr | out | 7     | clk_rx   | north |                                           |
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
-|                 | cap_wdata | out | 50    | clk_rx   | north |                                           |
+|                 | cap_wdata | out | 50    | clk_rx   | north | changes only with a word, no reset        |
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
 | register access | acc_req   | in  | 1     | clk_core | north | synchronized inside                       |
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
@@ -117,7 +117,7 @@ edge that faces capture buffer N.
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
 |                 | acc_ack   | out | 1     | clk_rx   | north |                                           |
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
-|                 | acc_rdata | out | 32    | clk_rx   | north | stable while acc_ack is 1                 |
+|                 | acc_rdata | out | 32    | clk_rx   | north | stable while acc_ack is 1, no reset       |
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
 |                 | cap_done  | out | 1     | clk_rx   | north |                                           |
 +-----------------+-----------+-----+-------+----------+-------+-------------------------------------------+
@@ -206,7 +206,9 @@ are not checked. A core reset aborts the packets in progress on both streams
 
 The core registers are reached with target 8. They are listed below. Reads
 of unmapped addresses return 0, and writes to unmapped addresses or to
-read-only registers are ignored. Every core access returns OK.
+read-only registers are ignored. Every core access returns OK, and the reply
+to a core write carries data 0. A write stores only the bits of the fields
+listed.
 
 =====  ==============  ======  ==========  ===============================================
 Addr   Name            Access  Reset       Fields
@@ -232,24 +234,31 @@ Addr   Name            Access  Reset       Fields
 =====  ==============  ======  ==========  ===============================================
 
 Writing run = 1 repeats sweeps. Writing run = 0 lets a running sweep finish
-and starts no other. Writing single = 1 starts one sweep when none is running
-and is ignored otherwise. The sweep count in SWEEP_STATUS counts completed
-sweeps.
+and starts no other. Writing single = 1 requests one sweep. The request is
+held until the next sweep starts, so a request written during a sweep with
+run = 0 gives one more sweep after it. The sweep count in SWEEP_STATUS counts
+completed sweeps.
 
 GRID_BASE, GRID_STEP, PASS_WORDS and BIN_COUNT are shadows. They read back
-the value written, which takes effect in the load phase before the next
-sweep. BIN_COUNT values below 15 read and act as 15. AVG_SHIFT,
+the value stored, which takes effect in the load phase before the next
+sweep. A PASS_WORDS value of 0 is stored as 1 and values above 128 as 128.
+BIN_COUNT values below 15 are stored as 15. AVG_SHIFT,
 PEAK_THRESHOLD, PEAK_DISTANCE, AMP_SCALE and PORT_ENABLE are latched at each
 sweep start. A port whose PORT_ENABLE bit is 0 is not armed and is skipped.
 
 PORT_STATE holds port p in bits 4p+3:4p. Bit 4p is in reset (port_in_reset),
 bit 4p+1 lost, bit 4p+2 av and bit 4p+3 skipped in the last sweep. The
 in-reset bits reset to 1 and follow the pins within three cycles after the
-core reset is released. The other bits reset to 0.
+core reset is released. The other bits reset to 0. The skipped bit of a port
+is updated when its pass starts.
+
+Both counts of OFFERS saturate at 0xFFFF, as HEADER_ERRORS does. The offered
+count counts every OFFER write of the picker that completes, whatever its
+status, and the accepted count those answered OK with the accepted bit set.
 
 A BIN_POWER read returns the word at the bin selected by BIN_SELECT in that
-port's bin power macro. The read waits for a cycle in which the engine does
-not use that macro (section 9).
+port's bin power macro. The read waits for a cycle in which the port's engine
+uses none of its four bin power macros (section 9).
 
 6 Port registers
 ================
@@ -257,12 +266,12 @@ not use that macro (section 9).
 The port registers are reached with target 0 to 7 through the port's access
 agent. They are listed below. Reads of unmapped and write-only addresses
 return 0, and writes to unmapped addresses or to read-only registers are
-ignored.
+ignored. A write stores only the bits of the fields listed.
 
 =====  ===============  ===================  ==========  ================================================
 Addr   Name             Access               Reset       Fields
 =====  ===============  ===================  ==========  ================================================
-0x00   PORT_INFO        RO                   0x00000102  [3:0] SLOTS, [15:8] version 1
+0x00   PORT_INFO        RO                   0x00000101  [3:0] SLOTS, [15:8] version 1
 0x01   CAPTURE_ARM      WO, sweep only                   [0] seq
 0x02   CAPTURE_STATUS   RO                   0           [0] cap_done, [1] cap_seq, [2] capturing
 0x03   CONTROL          RW                   0           [0] bypass
@@ -271,10 +280,10 @@ Addr   Name             Access               Reset       Fields
 0x06   CFG_FREQ         RW                   0           [23:0] offered frequency (set 1)
 0x07   CFG_AMPPH        RW                   0           [13:0] amp, [31:16] phase16 (set 1)
 0x08   OFFER            WO, reads last       0           write [3:0] slot, [4] set; read [0] accepted
-0x09   STEP             RW                   0x00000904  [4:0] step_acq, [12:8] step_track
+0x09   STEP             RW                   0x00000402  [4:0] step_acq, [12:8] step_track
 0x0A   LOCK             RW                   0x04020304  fields listed below
 0x0B   RELEASE_MIN      RW                   32          [13:0] release_min
-0x0C   LOOP             RW                   0x00000E06  [4:0] kp, [12:8] ki
+0x0C   LOOP             RW                   0x00001106  [4:0] kp, [12:8] ki
 =====  ===============  ===================  ==========  ================================================
 
 The LOCK fields are listed below.
@@ -288,9 +297,9 @@ Bits     Field            Reset
 27:24    release_count    4
 =======  ===============  =====
 
-Slot s has six registers at 0x10 + 8s (slot 0 at 0x10 to 0x15, slot 1 at
-0x18 to 0x1D). The addresses of slots at or above SLOTS are unmapped. The
-slot registers are listed below by offset.
+Slot s has six registers at 0x10 + 8s, so slot 0 is at 0x10 to 0x15. The
+addresses of slots at or above SLOTS are unmapped, and with one slot 0x18 to
+0x1D read 0. The slot registers are listed below by offset.
 
 ======  =============  ======  ============================================================
 Offset  Name           Access  Fields
@@ -309,6 +318,10 @@ starts the slot from the staging set named by bit 4 (0 for PICK_FREQ and
 PICK_AMPPH, 1 for CFG_FREQ and CFG_AMPPH). The write reply and later reads of
 OFFER give the accepted bit. Configuration may write OFFER with either set.
 
+The locked bit of SLOT_STATUS compares the slot's step with step_track even
+for an idle slot, whose step is 0, so it reads 1 on an idle slot when
+step_track is 0.
+
 7 Port access handshake
 =======================
 
@@ -319,32 +332,37 @@ independently. An access goes through the following steps.
 
 1. In IDLE the agent takes the highest-priority request. Some requests are
    answered at once, without a handshake. The checks are made in this order:
-   READONLY for a configuration write to address 0x01, 0x04 or 0x05, TIMEOUT
-   if the port is marked lost, and RESET if port_in_reset is 1.
-2. In LOAD the agent loads acc_write, acc_addr and acc_wdata. These registers
-   have no reset and load only in LOAD, which is entered only while acc_req
-   and the synchronized acc_ack are both 0.
-3. In REQ the agent drives acc_req to 1.
+   READONLY for a configuration write to address 0x01, 0x04 or 0x05, RESET
+   if port_in_reset is 1, and TIMEOUT if the port is marked lost.
+2. In LOAD the agent waits until the synchronized acc_ack is 0. On the edge
+   that leaves LOAD it loads acc_write, acc_addr and acc_wdata and raises
+   acc_req. The field registers have no reset and load only on this edge,
+   while acc_req and the synchronized acc_ack are both 0.
+3. In REQ the agent holds acc_req at 1.
 4. The partition synchronizes acc_req through two clk_rx flops (req_s). In a
    cycle t in which req_s is 1 and acc_ack is 0, the access executes. A read
    puts the register value on acc_rdata at t+1. A write updates the register
    at t+1 and puts the write reply on acc_rdata (the accepted bit for OFFER, 0
    otherwise). acc_ack is 1 from t+1. The fields are used only in cycle t.
-5. When the synchronized acc_ack is 1, the agent takes acc_rdata, returns
-   status OK and drives acc_req to 0.
+5. When the synchronized acc_ack is 1, the agent answers its requester with
+   acc_rdata and status OK, and acc_req falls on the same edge.
 6. In a cycle in which req_s is 0 and acc_ack is 1, the partition drives
    acc_ack to 0 at the next edge.
 7. In DROP the agent waits for the synchronized acc_ack to be 0, then returns
-   to IDLE.
+   to IDLE. The next access can start only after that.
 
 The acknowledge synchronizer resets to 1, so after a core reset the agent
-waits until it has really seen acc_ack low. If the synchronized acc_ack has
-not risen 255 clk_core cycles after acc_req rose, or not fallen 255 cycles
-after acc_req fell, the agent returns TIMEOUT, drives acc_req to 0 and marks
-the port lost. A lost port answers every request at once with TIMEOUT and is
-skipped by the sweep until port_in_reset is seen 1. The flag then clears and
-normal reset handling follows. If the port enters reset while the agent is in
-REQ, the agent drops acc_req and returns RESET.
+waits in LOAD until it has really seen acc_ack low. The synchronized acc_ack
+must fall within 255 clk_core cycles of entering LOAD, rise within 255 cycles
+after acc_req rose, and fall within 255 cycles after acc_req fell. A timeout
+in LOAD or REQ returns TIMEOUT, drops acc_req and marks the port lost. A
+timeout in DROP marks the port lost without a further status, because the
+access has already been answered. A lost port answers every request at once
+with TIMEOUT and is skipped by the sweep until port_in_reset is seen 1. The
+flag then clears and normal reset handling follows. A core reset also clears
+it. If the port enters reset while the agent is in LOAD or REQ, the agent
+returns RESET and drops acc_req if it was raised. In DROP, port_in_reset ends
+the wait.
 
 8 Capture handshake
 ===================
@@ -354,26 +372,30 @@ outputs, which the core passes through their own two-flop synchronizers
 (reset 0). Each port has a core-side sequence bit, reset to 0. A capture goes
 through the following steps.
 
-1. The sweep toggles the port's sequence bit and writes it to CAPTURE_ARM
+1. The sweep writes the inverse of the port's sequence bit to CAPTURE_ARM
    (wdata[0] = seq).
-2. The partition executes the arm. cap_done falls at the next edge, and the
-   snapshot writes words 0 to 127 on cap_wen, cap_waddr and cap_wdata in the
-   128 following cycles.
+2. The partition executes the arm. No word is written in the arm's own
+   cycle. cap_done falls at the next edge while cap_seq keeps its value, and
+   the snapshot writes words 0 to 127 on cap_wen, cap_waddr and cap_wdata in
+   the 128 following cycles.
 3. On the edge that registers word 127, cap_done rises and cap_seq takes the
-   armed seq. Both hold until the next arm.
-4. After the arm is acknowledged with OK, the sweep waits to see the
-   synchronized cap_done at 0, then at 1, and then the synchronized cap_seq
-   equal to the armed bit. Only then is the capture buffer read.
+   armed seq. cap_done holds until the next arm, and cap_seq until the next
+   snapshot completes.
+4. When the arm is acknowledged with OK, the sequence bit takes the armed
+   value. The sweep then waits to see the synchronized cap_done at 0, and
+   then at 1 together with the synchronized cap_seq equal to the sequence
+   bit. Only then is the capture buffer read.
 
 Because cap_done stays 0 for at least 128 clk_rx cycles, the synchronized 0 is
 always seen. Waiting for it rejects a cap_done left at 1 by an earlier capture
 even when its cap_seq happens to match, as after a core reset alone. If the
 sequence is not complete 1023 clk_core cycles after the arm acknowledge, the
 port is marked lost and skipped. A normal capture completes about 130 cycles
-after the acknowledge, an eighth of the timeout. A port that is in reset at
-the arm (status RESET) or during the wait is skipped for this sweep. An arm
+after the acknowledge, an eighth of the timeout. An arm answered with any
+status other than OK leaves the sequence bit unchanged, and the port is
+skipped for this sweep, as is a port seen in reset during the wait. An arm
 during a snapshot restarts it at word 0 with the new seq. A partition reset
-aborts the snapshot with cap_done, cap_seq and cap_wen at 0.
+aborts the snapshot with cap_done, cap_seq, cap_wen and cap_waddr at 0.
 
 9 Requests that meet
 ====================
@@ -398,13 +420,14 @@ outcome.
 |                            | accepted.                                                      |
 +----------------------------+----------------------------------------------------------------+
 | grid write in mid-sweep    | The write goes to the shadow. The running sweep and its picker |
-|                            | keep the grid of the pass. At the sweep boundary a load phase  |
-|                            | applies the grid and clears every av bit.                      |
+|                            | keep the grid of the pass. A load phase applies the grid and   |
+|                            | clears every av bit once the sweep has ended and the picker    |
+|                            | back end is idle with both lists taken.                        |
 +----------------------------+----------------------------------------------------------------+
-| BIN_POWER read and engine  | The engine goes first, and the read waits for a free cycle. A  |
-| write                      | read during the last symbol of the port's pass returns the     |
-|                            | value before or after that pass's write, and the order is      |
-|                            | free.                                                          |
+| BIN_POWER read and engine  | The engine goes first. The read waits for a cycle in which the |
+| write                      | port's engine uses none of its four bin power macros. A read   |
+|                            | during the last symbol of the port's pass returns the value    |
+|                            | before or after that pass's write, and the order is free.      |
 +----------------------------+----------------------------------------------------------------+
 | capture arm and running    | Configuration cannot arm (READONLY). The sweep arms only the   |
 | pass                       | ports of the next pass, never a port whose buffer is being     |
@@ -461,14 +484,16 @@ word sent after the release where a header is expected is discarded and
 counted in HEADER_ERRORS, unless its top byte happens to be 0xA5. A port
 never executes a torn access, because the agent's address, data and write
 registers keep their values through the reset and load only while the
-handshake is idle.
+handshake is idle. The core reset also clears every lost flag.
 
 10.2 Port reset
 ---------------
 
 A port reset returns every register of the partition to its reset value and
-drives acc_ack, acc_rdata, cap_done, cap_seq and cap_wen to 0. The outcomes
-are listed below.
+drives acc_ack, cap_done, cap_seq, cap_wen and cap_waddr to 0. acc_rdata and
+cap_wdata have no reset and keep their values. In four-state simulation they
+count as data, which may be unknown until the first access or capture word.
+The outcomes are listed below.
 
 +---------------------------------+------------------------------------------------------------+
 | Step when rst_rxN_n falls       | Outcome                                                    |
@@ -478,8 +503,10 @@ are listed below.
 +---------------------------------+------------------------------------------------------------+
 | agent in REQ                    | The agent drops acc_req and returns RESET when it sees     |
 |                                 | port_in_reset, or OK if the acknowledge of an access that  |
-|                                 | executed is seen first, and the order is free. A write     |
-|                                 | that has executed is overwritten by the reset values.      |
+|                                 | executed is seen first, and the order is free. A read      |
+|                                 | answered OK returns the data it read, because acc_rdata    |
+|                                 | keeps its value. A write that has executed is overwritten  |
+|                                 | by the reset values.                                       |
 +---------------------------------+------------------------------------------------------------+
 | agent in DROP                   | acc_ack falls with the reset and the handshake completes.  |
 |                                 | The access has already returned OK.                        |

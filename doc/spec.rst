@@ -8,7 +8,7 @@ greylock-nbic Specification
 greylock-nbic is the narrowband interference canceller of an eight-port
 automotive multi-gigabit Ethernet PHY. Each port receives five equalized
 10-bit PAM4 soft symbols per clk_rx cycle and returns them three cycles later
-with up to two tracked tones subtracted. A common clk_core section captures
+with its tracked tones subtracted. A common clk_core section captures
 residual snapshots from every port, runs them through two Goertzel engines,
 averages bin power per port and hands each untracked peak to a free tone slot.
 The design is built in ASAP7 and timed at SS, 0.63 V and 100 C with every
@@ -17,9 +17,11 @@ functional clock at 1.0625 GHz.
 The design has two levels. The port partition ``nbic_port`` is hardened once
 and placed eight times (u_port0 to u_port7). The top ``nbic_top`` holds the
 partitions, 18 SRAM macros, the symbol I/O registers and the clk_core logic.
-The number of tone slots per port is the package constant ``SLOTS`` (2, range
-1 to 2). It is not a module parameter, because the partition is placed at the
-top without parameter override.
+The number of tone slots per port is the package constant ``SLOTS``. It is 1
+in this revision, set by trial synthesis (section 11). The RTL, the reference
+model and the testbenches take the count from the package and also build with
+2. It is not a module parameter, because the partition is placed at the top
+without parameter override.
 
 The main figures of the design are listed below.
 
@@ -28,10 +30,11 @@ Item                             Value
 ===============================  ================================
 ports                            8
 symbols per clk_rx cycle         5, 10-bit signed
-tone slots per port              2
+tone slots per port              1 (SLOTS)
 symbol latency                   3 clk_rx cycles
 functional clocks                1.0625 GHz (period 0.941 ns)
-sweep of all ports               1,310,720 cycles plus overhead
+sweep of all ports               1.234 ms at defaults (section 11)
+partition cells                  30,422 (trial synthesis)
 cells (planned)                  about 210,000 placed
 SRAM macros                      18
 ===============================  ================================
@@ -93,7 +96,7 @@ The stages are listed below.
 Stage  Register                                                Level
 =====  ======================================================  =========
 1      input register eq_q[N] <= eqN_sym                       top
-2      residual register r, input minus both slots' estimates  partition
+2      residual register r, input minus the slot estimates     partition
 3      output register fecN_sym <= fec_sym                     top
 =====  ======================================================  =========
 
@@ -118,7 +121,7 @@ slot is active (all wrap 24 unless stated).
     fe5(t+1)  = 5 * fe(t)
     offk(t+1) = k * fe(t)                                  k = 1..4, off0 = 0
     P(t+1)    = P(t) + fe5(t) - (WQ(t) >>> kp)
-    I(t+1)    = I(t) - (WQ(t) >>> ki)
+    I(t+1)    = I(t) - ((WQ(t) + h) >>> ki)                 h = 2^(ki-1), 0 for ki = 0
     qk(t+1)   = (P(t) + offk(t))[23:14]
     ck(t+1)   = COS(qk(t))          sk(t+1) = SIN(qk(t))
     ak(t+1)   = wi(t) * ck(t)       bk(t+1) = wq(t) * sk(t)
@@ -132,21 +135,35 @@ slot is active (all wrap 24 unless stated).
 
 The operands are wi = WI >>> 10 and wq = WQ >>> 10. The estimate of a tone
 A cos(theta + phi) is wi cos + wq sin, which gives wi = A cos(phi) and
-wq = -A sin(phi). The estimate applied to block t uses the phase P(t-4). The
-pipeline registers (q, c, s, a, b, est, cref, sref, gi, gq, GI and GQ) run in
-every cycle whether the slot is active or not. While the slot is inactive,
+wq = -A sin(phi). The estimate subtracted from eq_sym in cycle t is formed
+from the table phases q(t-3) and so from P(t-4). Counted from the eqN_sym pin,
+one register earlier, it uses P(t-3).
+
+The integrator step is rounded. A floor would drift I by half an LSB in every
+cycle, which is more than the pull-in of a small tone. The sum WQ + h is formed
+in 33 bits, so it cannot overflow for any ki up to 31.
+
+The pipeline registers (q, c, s, a, b, est, cref, sref, gi, gq, GI and GQ) run
+in every cycle whether the slot is active or not. While the slot is inactive,
 F, I, P, WI, WQ, fe, fe5 and off are held at 0. The constants kp, ki, step_acq
 and step_track are taken from the LOOP and STEP registers (Interface
 Specification, section 6).
 
 A slot starts in the cycle in which an accepted OFFER write executes. On that
 edge active becomes 1, F takes the offered frequency, P takes
-{offered phase16, 8'h00}, I, WI and WQ go to 0, step takes step_acq, the lock
-reference ref takes the offered amplitude and the lock detector state is
-cleared. Weights always start at 0, because the offered phase is known only to
-within a full turn by the time the slot starts, and a weight at a wrong phase
-would double the tone. A release (lock detector or SLOT_RELEASE write) clears
-active and the slot state registers on the same edge.
+{offered phase16, 8'h00}, step takes step_acq and the lock reference ref takes
+the offered amplitude. I, WI, WQ, fe, fe5, off and the lock detector state go
+to 0. Because fe and fe5 start at 0, P does not advance by the frequency for
+three cycles, and the estimate reaches the handed phase at block start+7
+(eq_sym in cycle start+7, where start is the cycle in which the OFFER
+executes). GI and GQ are not cleared, so the first weight updates use the
+products that the pipeline formed before the start.
+
+Weights always start at 0, because the offered phase is known only to within a
+full turn by the time the slot starts, and a weight at a wrong phase would
+double the tone. A release (lock detector or SLOT_RELEASE write) clears active
+and every slot state register named above on the same edge. When a start and
+a release fall on the same edge, the start wins.
 
 3.3 Sine table
 --------------
@@ -172,7 +189,8 @@ generated by the project's sine table script and included by the package.
 ----------------------
 
 The residual subtracts the estimates of every slot and saturates. When the
-CONTROL bypass bit is set, the input passes unchanged.
+CONTROL bypass bit is set, the input passes to r unchanged. Bypass changes only
+r, and the slots keep running and adapting on the error of r.
 
 ::
 
@@ -180,9 +198,10 @@ CONTROL bypass bit is set, the input passes unchanged.
     ek(t+1) = rk(t) - d(rk(t))
 
 The slicer decision d(r) is -288 for r < -192, -96 for r < 0, +96 for r < 192
-and +288 otherwise. fec_sym is the register r. Neither r nor e has a reset.
-During a partition reset the est registers are held at 0 and the symbols
-pass through uncancelled.
+and +288 otherwise. fec_sym is the register r. Neither r nor e has a reset,
+and both keep following their equations during a partition reset. Every slot
+and pipeline register is held at 0 in reset, the est registers among them, so
+the symbols pass through uncancelled.
 
 3.5 Lock detector
 -----------------
@@ -192,21 +211,26 @@ compares it at the end of every interval.
 
 ::
 
-    m(t+1) = max(|wi|, |wq|) + (min(|wi|, |wq|) >> 1)     14 bit, saturating at 16383
+    m(t+1) = max(|wi(t)|, |wq(t)|) + (min(|wi(t)|, |wq(t)|) >> 1)     14 bit unsigned
 
-An interval ends every 2^(lock_interval + 6) clk_rx cycles counted from the
-slot start. At an interval end the slot does the following:
+Because wi and wq are at most 8192 in magnitude, m is at most 12,288 and never
+needs to saturate. The interval counter is 21 bits wide. It is 0 in the first
+active cycle and counts every active cycle. An interval ends in a cycle in
+which the low lock_interval + 6 bits of the counter are all ones, which is
+every 2^(lock_interval + 6) cycles from the slot start. At an interval end the
+slot does the following:
 
 * The slot is settled when ``|m - m_prev| <= (m >> lock_tol)`` and
   ``m >= (ref >> 2)``. A settled slot with step < step_track increments step.
 * The release threshold is ``thr = max(ref >> release_shift, release_min)``.
-  If m < thr, low_count increments and the slot is released when low_count
-  reaches release_count. Otherwise low_count returns to 0.
+  If m < thr and low_count + 1 >= release_count, the slot is released on that
+  edge. Otherwise low_count increments if m < thr and returns to 0 if not.
 * m_prev takes m.
 
-The floor release_min keeps a slot that was handed a weak or stale tone from
-holding on indefinitely. The fields are in the LOCK and RELEASE_MIN registers
-(Interface Specification, section 6).
+The lock state (m, m_prev, low_count and the interval counter) clears when the
+slot starts and when it is released. The floor release_min keeps a slot that
+was handed a weak or stale tone from holding on indefinitely. The fields are in
+the LOCK and RELEASE_MIN registers (Interface Specification, section 6).
 
 3.6 Capture write controller
 ----------------------------
@@ -214,14 +238,18 @@ holding on indefinitely. The fields are in the LOCK and RELEASE_MIN registers
 An executed CAPTURE_ARM write (wdata[0] = seq) clears cap_done on the next
 edge and starts a snapshot of 128 words. Word i is the residual register in
 cycle t+1+i, where t is the cycle in which the arm executes, as
-{r4, ..., r0} in bits 49:0. Because
-the write outputs are registered, the word written at address i is r as it was
-one cycle earlier. On the edge that registers the last word (cap_wen = 1,
-cap_waddr = 127), cap_done becomes 1 and cap_seq takes the armed seq. Both
-hold until the next arm. An arm during a snapshot restarts it at word 0 with
-the new seq. A partition reset aborts the snapshot with cap_done, cap_seq and
-cap_wen at 0. The capture buffer wrapper writes bits 63:50 as 0 with every
-mask bit at 1.
+{r4, ..., r0} in bits 49:0. Because the write outputs are registered, the
+word written at address i is r as it was one cycle earlier. On the edge that
+registers the last word (cap_wen = 1, cap_waddr = 127), cap_done becomes 1 and
+cap_seq takes the armed seq. cap_done then holds until the next arm, and
+cap_seq until the next snapshot completes.
+
+An arm during a snapshot restarts it at word 0 with the new seq. The arm
+writes no word in its own cycle, so a word of the earlier snapshot can never
+set cap_done. cap_waddr and cap_wdata load only with a word, and cap_wdata has
+no reset. A partition reset aborts the snapshot with cap_done, cap_seq, cap_wen
+and cap_waddr at 0. The capture buffer wrapper writes bits 63:50 as 0 with
+every mask bit at 1.
 
 4 Core section
 ==============
@@ -243,9 +271,11 @@ port access agents (8)  serialize sweep, picker and configuration accesses to ea
 --------------------
 
 The grid registers (GRID_BASE, GRID_STEP, PASS_WORDS, BIN_COUNT) are shadows.
-A write to any of them sets load_pending. A load phase runs after every
-release of rst_core_n, and at a sweep boundary when load_pending is set. It
-copies the shadows to the active grid and writes, for b = 0 to 255,
+A write to any of them sets load_pending, which resets to 1 so that a load
+follows every core reset. A load phase runs whenever the controller is idle
+with load_pending set and the picker back end is idle with both front-end
+lists taken. A pending load goes ahead of the next sweep. The load copies the
+shadows to the active grid and writes, for b = 0 to 255,
 {coef_b, 24'b0, 24'b0} to address b of both state macros, where
 coef_b = coefficient(wrap24(base + b * step)) (section 4.3). It also clears
 the average-valid bit av of every port. No pass starts before the load phase
@@ -253,17 +283,25 @@ ends. AVG_SHIFT, PEAK_THRESHOLD, PEAK_DISTANCE, AMP_SCALE and PORT_ENABLE are
 latched at each sweep start.
 
 A sweep is four passes, k = 0 to 3. In pass k engine 0 processes port k and
-engine 1 port 4+k, in lock step. The captures of pass k+1 are armed while pass
-k runs, and a pass starts when both of its ports are captured or skipped. A
-port is skipped when its PORT_ENABLE bit is 0, when it is in reset at the arm
-or during the capture wait, or when it is marked lost. The engine of a skipped
-port runs through the pass with its bin power writes and its picker front end
-disabled. Every pass therefore takes the same time. The capture handshake is
-given in the Interface Specification, section 8.
+engine 1 port 4+k, in lock step. The captures of pass k+1 are armed when
+pass k starts. A pass starts when both of its ports are captured or skipped,
+both engines are idle and the back end has copied both front-end lists of the
+previous pass. A pass runs even when both of its ports are skipped, so
+skipping a port does not change the length of a pass.
 
-The sweep cycle count runs from the cycle in which the first arm of the sweep
-is requested to the cycle after the last bin power write of pass 3.
-SWEEP_CYCLES holds the count of the last complete sweep.
+A port is skipped when its PORT_ENABLE bit is 0 or it is marked lost when the
+pass is armed, when its arm returns a status other than OK, when it is seen in
+reset during the capture wait, or when the capture times out. The engine of a
+skipped port runs through the pass with its input forced to 0 and its bin
+power writes and picker front end disabled. The skipped bit of each port in
+PORT_STATE is updated when its pass starts. The capture handshake is given in
+the Interface Specification, section 8.
+
+The sweep cycle count is 0 in the second cycle of the sweep (SWEEP_STATUS
+bit 0 set), which is the first cycle in which the arm requests of pass 0 are
+high. It counts up to and including the cycle in which the last bin power
+word of pass 3 is written. SWEEP_CYCLES holds the count of the last complete
+sweep.
 
 4.2 Goertzel engine
 -------------------
@@ -286,8 +324,9 @@ for n = 0.
 
 On the last symbol (n = N-1) the engine forms the bin power, averages it with
 the stored word and writes the result to the port's bin power macro at
-address b. The old word is read in an even cycle and the new one written in
-an odd cycle.
+address b. The old word is read 5 cycles and the new one written 10 cycles
+after the last-symbol state of the bin is ready. The read falls in an even
+cycle and the write in an odd cycle.
 
 ::
 
@@ -346,23 +385,30 @@ candidate when the following all hold, with thr = PEAK_THRESHOLD:
 The front end keeps the SLOTS strongest candidates by new (the lower b on a
 tie) with their s0 and s1. The condition on pw requires the tone in the
 current pass as well as in the average. A tone that has moved away then cannot
-claim a slot on its old averaged power. At the end of the pass the list goes
-to the back end, which is double buffered. If the back end is still busy with
-the previous list, the next pass waits.
+claim a slot on its old averaged power. At the end of the pass the list is
+held for the back end. When the back end is idle and both lists are ready, it
+copies them together, and the next pass starts only after that copy.
 
-The back end takes engine 0's list first and each list strongest first. For
-each candidate it does the following:
+The back end takes engine 0's list first and each list strongest first, at
+most 2 x SLOTS candidates per pass. For each candidate it does the following:
 
-1. f = wrap24(base + b x step), with the grid of the pass.
-2. SLOT_STATUS and SLOT_FREQ of every slot of the port are read through the
-   port's agent.
-3. The candidate is dropped if an active slot has
-   ``|signed24(f - f_slot)| < PEAK_DISTANCE``, or if no slot is free.
+1. f = wrap24(base + b x step), with the active grid. A load phase waits for
+   the back end, so this is the grid of the pass.
+2. SLOT_STATUS and SLOT_FREQ are read through the port's agent, slot by slot
+   from slot 0. The candidate is dropped at the first active slot with
+   ``|signed24(f - f_slot)| < PEAK_DISTANCE``, and the remaining slots are not
+   read.
+3. The candidate is dropped if no slot is free. Otherwise the lowest free slot
+   is chosen.
 4. (C, S) = rotate(f[23:8]), re = s0 - ((C x s1) >>> 16),
    im = (S x s1) >>> 16 and (R, ph) = vector(re, im).
 5. amp = min(16383, (R x AMP_SCALE) >>> 16).
-6. PICK_FREQ = f, PICK_AMPPH = {ph, 2'b00, amp} and OFFER = {set 0, lowest
-   free slot} are written. The reply's accepted bit updates OFFERS.
+6. PICK_FREQ = f, PICK_AMPPH = {ph, 2'b00, amp} and OFFER = {set 0, chosen
+   slot} are written.
+
+A candidate is dropped at any access that returns a status other than OK. The
+OFFERS register counts the offers made and accepted (Interface Specification,
+section 5).
 
 4.5 Configuration and port access
 ---------------------------------
@@ -395,7 +441,7 @@ est                     12     signed        at most 1024 in magnitude
 e                       9      signed        -224 to +223
 gi, gq                  21     signed        at most 458,528 < 2^20
 GI, GQ                  24     signed        at most 2,292,640 < 2^23
-m, ref, amp             14     Q10.4         unsigned, saturating at 16383
+m, ref, amp             14     Q10.4         unsigned, m at most 12,288, amp saturating
 step                    5      unsigned      step_acq to step_track
 xs                      6      signed        x >>> 4, -32 to +31
 coef                    16     Q2.14         2 cos(2 pi f), saturating
@@ -466,6 +512,20 @@ reference is delayed by four stages to meet the error of the same block. The
 symbol path is 3 cycles, which is the limit set by the downstream timing
 recovery.
 
+The LMS update acts as a low-pass filter inside the phase loop, with a gain of
+about mu = 0.31 x 2^-step per cycle. The reference model shows that the phase
+loop is stable only if
+
+::
+
+    mu(step) > 5 x 2^(kp - ki)
+
+The reset values of LOOP and STEP (kp = 6, ki = 17, step_acq = 2,
+step_track = 4) meet this at every step of the schedule. At step 4 mu exceeds
+the bound of 5 x 2^-11 by a factor of about 8. The factor halves with every
+further step and falls just below 1 at step 7, so step_track cannot go much
+beyond 4 to 5 unless kp and ki are changed with it.
+
 6 Memories
 ==========
 
@@ -529,29 +589,35 @@ cycle in which the reset arrives.
 A core reset drops cfg_in_ready and cfg_out_valid at once and aborts any
 packet in progress on both streams. The core registers return to their reset
 values. SWEEP_CTRL.run is then 0, and no sweep runs until configuration starts
-one. Each agent clears its request and state machine, and its acknowledge
-synchronizer resets to 1. After the reset it therefore waits until it has seen
-the acknowledge low before loading a new access. The agent's address, data and
-write registers have no reset and load only while the handshake is idle, so an
-access that was in flight executes whole or not at all. The core-side capture
-sequence bits and every av bit clear. After the release the load phase writes
-every coefficient before the first pass. The partitions are not affected.
-Their slots keep tracking and their symbols keep flowing.
+one. Each agent clears its request, its state machine and its lost flag, and
+its acknowledge synchronizer resets to 1. After the reset it therefore waits
+until it has seen the acknowledge low before loading a new access. The agent's
+address, data and write registers have no reset and load only while the
+handshake is idle, so an access that was in flight executes whole or not at
+all. The core-side capture sequence bits and every av bit clear. After the
+release the load phase writes every coefficient before the first pass. The
+partitions are not affected. Their slots keep tracking and their symbols keep
+flowing.
 
 8.3 Port reset alone
 --------------------
 
-A reset of port N returns every register of partition N to its reset value.
-The slots are released, the est registers are held at 0 and the symbols pass
+A reset of port N returns every register of partition N to its reset value,
+except r, e, acc_rdata and cap_wdata, which have no reset. The slots are
+released, every slot and pipeline register is held at 0 and the symbols pass
 through uncancelled with the same 3-cycle latency. A snapshot in progress is
-aborted, and acc_ack and acc_rdata go to 0. The core sees port_in_reset[N]
-within three clk_core cycles. From then on, accesses to the port are answered
-at once with status RESET, a request in progress is dropped with status
-RESET, and the sweep skips the port (its bin power is left unchanged). A lost
-flag on the port clears when its reset is seen. The other ports and the core
-are not affected. After the release, the first access proceeds normally. An
-access issued while the partition's own synchronizer is still releasing holds
-its request until the partition samples it.
+aborted, and acc_ack goes to 0. Because acc_rdata keeps its value, a read that
+executed just before the reset is still answered with its data while the core
+sees the old acknowledge.
+
+The core sees port_in_reset[N] within three clk_core cycles. From then on,
+accesses to the port are answered at once with status RESET, a request in
+progress is dropped with status RESET, and the sweep skips the port (its bin
+power is left unchanged). A lost flag on the port clears when its reset is
+seen. The other ports and the core are not affected. After the release, the
+first access proceeds normally. An access issued while the partition's own
+synchronizer is still releasing holds its request until the partition samples
+it.
 
 8.4 All resets together
 -----------------------
@@ -596,9 +662,10 @@ stopped must be held until clk_rxN has run for 10 ns.
 
 The outline is about 1.6:1. The partitions sit in a row along the south edge,
 each about 1:3, with the macros and top logic north of them. The core PLL
-needs a keep-out at the middle of the north edge. The planned figures below
-assume 0.11 um2 per cell and will be replaced by the figures of the first
-synthesis and placement.
+needs a keep-out at the middle of the north edge. The figures below are the
+plan, which assumes 24,000 cells per partition and 0.11 um2 per cell. Trial
+synthesis has since given more cells per partition (section 11), and the
+figures will be replaced by those of the first placement.
 
 ============================  =========================================================================
 Item                          Planned
@@ -672,27 +739,56 @@ hold                           met at SS and FF
 11 Sizes and margins
 ====================
 
-The partition needs 24,000 x 0.11 = 2,640 um2 of cells, which at 57%
-utilization is 4,632 um2. A 1:3 outline of 40 x 120 um (4,800 um2) holds it.
-Eight partitions with seven 7 um channels and two 7.5 um end strips span
-8 x 40 + 7 x 7 + 2 x 7.5 = 384 um, which sets the die width. The die height
-of 240 um gives the 1.6:1 outline. The keep-out is a tenth of the die area
-(0.4 of the width by 0.25 of the height, about 154 x 60 um). North of the
+In the plan the partition needs 24,000 x 0.11 = 2,640 um2 of cells, which at
+57% utilization is 4,632 um2. A 1:3 outline of 40 x 120 um (4,800 um2) holds
+it. Eight partitions with seven 7 um channels and two 7.5 um end strips
+span 8 x 40 + 7 x 7 + 2 x 7.5 = 384 um, which sets the die width. The die
+height of 240 um gives the 1.6:1 outline. The keep-out is a tenth of the die
+area (0.4 of the width by 0.25 of the height, about 154 x 60 um). North of the
 partition row, 384 x 112 um less the keep-out and its halo (164 x 65 um)
 leaves about 32,300 um2 for the 18 macros (6,460 um2) and the top logic
 (18,000 cells, 1,980 um2).
+
+Trial synthesis in ASAP7 (the flow's synthesis with the slow-corner libraries)
+gave the partition sizes listed below, against the planned 24,000 cells.
+
+=====  ===================
+Slots  Cells per partition
+=====  ===================
+2      47,689
+1      30,422
+=====  ===================
+
+The package therefore sets one slot per port. At the planned 0.11 um2 per cell
+and 57% utilization, 30,422 cells would need about 5,870 um2, more than the
+planned outline, so the partition outline is open until the first placement.
 
 A sweep at the default settings (N = 640, B = 256) is four passes of
 N x 2B cycles, 4 x 640 x 512 = 1,310,720 cycles, which is 1.234 ms at
 1.0625 GHz. The goal is at most 1,323,000 cycles, which leaves 12,280 cycles
 (0.9%) for the overhead. Only the first capture of a sweep is exposed,
-because later captures are armed during the previous pass. It needs an
+because later captures are armed when the previous pass starts. It needs an
 access handshake, 128 clk_rx cycles of snapshot and the cap_done
 synchronizer, under 200 cycles in all. Each pass adds a few cycles of engine
-pipeline. The picker back end handles at most four candidates per pass, with
-a few port accesses each. This takes far less than a pass of 327,680 cycles,
-and the back end never holds a pass back. The testbench prints
-``FIGURE sweep_cycles N`` for one complete sweep.
+pipeline. The picker back end handles at most 2 x SLOTS candidates per pass,
+with a few port accesses each. This takes far less than a pass of 327,680
+cycles, so waiting for the back end to copy the lists never holds a pass back.
+
+One default sweep was measured with the top testbench (test workload) on the
+RTL of this revision. The results are listed below.
+
+==========================  ===============
+Item                        clk_core cycles
+==========================  ===============
+four passes                 1,310,720
+SWEEP_CYCLES                1,310,935
+testbench measurement       1,310,939
+goal                        1,323,000
+==========================  ===============
+
+The overhead is 215 cycles by SWEEP_CYCLES. The testbench measures the sweep
+at the configuration pins, prints it as ``FIGURE sweep_cycles N`` and checks
+that it agrees with SWEEP_CYCLES.
 
 The static IR-drop limit of 3% per rail is split as 1% inside the partition
 (6.3 mV at 0.63 V) and 2% at the top (12.6 mV), because the drops of the two
