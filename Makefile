@@ -39,6 +39,9 @@ nbic_top_RTL   ?= $(PACKAGE_RTL) $(COMMON_RTL) $(PORT_RTL) $(TOP_RTL)
 nbic_port_SDC  ?= constraints/nbic_port.flow.sdc
 nbic_top_SDC   ?= constraints/nbic_top.flow.sdc
 
+# Placement of the top's rx I/O registers at their pins
+nbic_top_REGISTER_PLAN := flow/floorplan/rx_registers.tcl
+
 # Stage the partition's abstract is written from
 PARTITION_STAGE ?= place
 
@@ -54,7 +57,8 @@ synth_inputs     = flow/yosys/synth.tcl flow/yosys/$(1).tcl flow/platform.tcl \
 floorplan_inputs = flow/floorplan.tcl flow/floorplan/pins.tcl flow/floorplan/$(1).tcl \
                    flow/scan_insert.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 pdn_inputs       = flow/pdn.tcl flow/pdn/$(1).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
-place_inputs     = flow/place.tcl flow/scan_stitch.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+place_inputs     = flow/place.tcl flow/scan_stitch.tcl $($(1)_REGISTER_PLAN) flow/settings/$(1).tcl \
+                   $(FLOW_COMMON) $($(1)_SDC)
 cts_inputs       = flow/cts.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 route_inputs     = flow/route.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 finish_inputs    = flow/finish.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
@@ -67,16 +71,16 @@ define write_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a stage script with its log and run time
+# Runs a stage script with its log and run time, for one corner if given
 define run_stage
-	@echo "== $(1) $(2)"
+	@echo "== $(1) $(2)$(3:%= %)"
 	@start=$$SECONDS; \
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_SDC) THREADS=$(THREADS) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_SDC) THREADS=$(THREADS) CORNER=$(3) \
 	ABSTRACT_SOURCE=$(BUILD)/$(1)/$(PARTITION_STAGE).odb \
-	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }; \
-	echo "$(2) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/runtime.txt; \
-	echo "   $(2) done in $$((SECONDS - start)) s"
+	$(OPENROAD) -no_init -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2)$(3:%=_%).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/$(2)$(3:%=_%).log; exit 1; }; \
+	echo "$(2)$(3:%= %) $$((SECONDS - start)) s" >> $(BUILD)/$(1)/runtime.txt; \
+	echo "   $(2)$(3:%= %) done in $$((SECONDS - start)) s"
 endef
 
 # ============================================================================
@@ -111,11 +115,14 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/cts.hash
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route)
 
-$(BUILD)/$(1)/finish.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/finish.hash
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/finish.hash
 	$$(call run_stage,$(1),finish)
 
+# One session a corner, the slow one first, which also writes the LEF
 $(BUILD)/$(1)/abstract.lef: $(BUILD)/$(1)/$(PARTITION_STAGE).odb $(BUILD)/$(1)/abstract.hash
-	$$(call run_stage,$(1),abstract)
+	$$(call run_stage,$(1),abstract,SS)
+	$$(call run_stage,$(1),abstract,TT)
+	$$(call run_stage,$(1),abstract,FF)
 
 .PHONY: $(addprefix $(1)-,$(STAGES))
 $(1)-synth:     $(BUILD)/$(1)/synth.v
@@ -124,7 +131,7 @@ $(1)-pdn:       $(BUILD)/$(1)/pdn.odb
 $(1)-place:     $(BUILD)/$(1)/place.odb
 $(1)-cts:       $(BUILD)/$(1)/cts.odb
 $(1)-route:     $(BUILD)/$(1)/route.odb
-$(1)-finish:    $(BUILD)/$(1)/finish.odb
+$(1)-finish:    $(BUILD)/$(1)/final.odb
 $(1)-abstract:  $(BUILD)/$(1)/abstract.lef
 
 endef

@@ -78,10 +78,12 @@ foreach port $ports {
     set_max_delay -ignore_clock_latency 941 -from $reset_pin -to [get_pins "g_port\[$port\].u_reset_seen.meta*/D"]
 }
 
-# scan_en reaches the scan flops and clock gates of every domain. It is
-# static while the clocks run, so it is bounded to one period with no clock,
-# which still builds and repairs its tree.
-set_max_delay -ignore_clock_latency 941 -from [get_ports scan_en]
+# scan_en reaches the scan flops and clock gates of every domain. It is held
+# at 0 in functional mode and changes only around shift, where the tester
+# takes 4 ns of the 10 ns scan_clk period, so it is bounded to the other 6 ns
+# with no clock. One functional period would be tighter than any mode needs
+# and would cost repair buffers on its 5,300-pin tree.
+set_max_delay -ignore_clock_latency 6000 -from [get_ports scan_en]
 
 # test_mode selects the clock muxes and the reset bypasses and is held in
 # both signed-off modes, so its own paths are not timed here.

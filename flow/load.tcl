@@ -15,14 +15,22 @@ source $platform_dir/liberty_suppressions.tcl
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-foreach lib [corner_libs SS] {
-    read_liberty $lib
+# A stage that repairs hold names its corners before sourcing this file.
+# Each partition view is read for its own corner.
+if {![info exists corners]} {
+    set corners {SS}
 }
-foreach macro $macros {
-    read_liberty [dict get $macro_libs $macro]
-}
-foreach view $partition_views {
-    read_liberty $build_dir/../$view/abstract.lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner [dict get $macro_libs $macro]
+    }
+    foreach view $partition_views {
+        read_liberty -corner $corner $build_dir/../$view/abstract_$corner.lib
+    }
 }
 
 if {[info exists stage_input] && [file extension $stage_input] eq ".v"} {

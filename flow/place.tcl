@@ -9,6 +9,20 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 
 # ----------------------------------------------------------------------------
+# I/O registers
+# ----------------------------------------------------------------------------
+# The level's register plan places them at their pins. They are held there
+# through global placement only, so that repair and legalization may still
+# resize and move them.
+set io_registers {}
+if {[info exists io_register_plan]} {
+    source $flow_dir/floorplan/$io_register_plan
+}
+foreach inst $io_registers {
+    $inst setPlacementStatus LOCKED
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set start [clock seconds]
@@ -19,6 +33,10 @@ global_placement \
     -pad_left           $place_padding \
     -pad_right          $place_padding
 puts "place: global placement [expr {[clock seconds] - $start}] s"
+
+foreach inst $io_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -3,7 +3,7 @@
 # ============================================================================
 
 proc stage_report {stage} {
-    global build_dir
+    global build_dir corners
 
     set block     [ord::get_db_block]
     set core      [$block getCoreArea]
@@ -36,16 +36,27 @@ proc stage_report {stage} {
     }
     set free_area [expr {$core_area - $macro_area - $blocked_area}]
 
+    set figures [list \
+        wns_ps          [format %.1f [sta::worst_slack -max]] \
+        tns_ps          [format %.1f [sta::total_negative_slack -max]]]
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            lappend figures \
+                wns_ps_$corner  [format %.1f [sta::worst_slack -max -corner $corner]] \
+                tns_ps_$corner  [format %.1f [sta::total_negative_slack -max -corner $corner]] \
+                hold_ps_$corner [format %.1f [sta::worst_slack -min -corner $corner]]
+        }
+    }
+    lappend figures \
+        utilization_pct [format %.1f [expr {100.0 * $cell_area / $free_area}]] \
+        cells           $cells \
+        scan_flops      $flops \
+        slvt_pct        [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
+        cell_area_um2   [format %.1f $cell_area] \
+        core_area_um2   [format %.1f $core_area]
+
     set report [open $build_dir/$stage.rpt w]
-    foreach {label value} [list \
-            wns_ps          [format %.1f [sta::worst_slack -max]] \
-            tns_ps          [format %.1f [sta::total_negative_slack -max]] \
-            utilization_pct [format %.1f [expr {100.0 * $cell_area / $free_area}]] \
-            cells           $cells \
-            scan_flops      $flops \
-            slvt_pct        [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
-            cell_area_um2   [format %.1f $cell_area] \
-            core_area_um2   [format %.1f $core_area]] {
+    foreach {label value} $figures {
         puts $report [format "%-16s %s" $label $value]
     }
     close $report

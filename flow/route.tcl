@@ -2,6 +2,8 @@
 # route.tcl    Global and detailed routing
 # ============================================================================
 
+set corners {SS FF}
+set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/cts.odb
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
@@ -12,22 +14,30 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-global_route -congestion_report_file $build_dir/congestion.rpt
+set start [clock seconds]
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+puts "route: global route [expr {[clock seconds] - $start}] s"
+
+# Repair on the routed estimate. The resizer reroutes the nets it changes
+# by itself, and an incremental session opened around it as well corrupts
+# the edge usage (GRT-0228), so only legalization is wrapped in one.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct
 repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
-detailed_placement
+puts "route: repair [expr {[clock seconds] - $start}] s"
+
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# The layers are the ones set for global routing above.
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    $max_routing_layer \
-    -output_drc           $build_dir/route_drc.rpt \
-    -verbose              1
+    -output_drc $build_dir/route_drc.rpt \
+    -verbose    1
+puts "route: detailed route [expr {[clock seconds] - $start}] s"
 
 source $flow_dir/report.tcl
 estimate_parasitics -global_routing

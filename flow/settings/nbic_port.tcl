@@ -6,7 +6,7 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set partition_aspect      3.0
-set floorplan_utilization 0.48
+set floorplan_utilization 0.465
 set core_margin           1.08
 set pin_layer_vertical    M5
 set pin_layer_horizontal  M4
@@ -48,10 +48,15 @@ set timing_reweight_overflow 30
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-set clock_root_buffer  BUFx12_ASAP7_75t_L
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin        10
-set hold_buffer_pct    8
+# BUFx12 throughout, with leaf clusters of about 20 um across: on M5 this
+# keeps the insertion well inside the clk_rx budget, which the top's own
+# part of the tree shares.
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx12_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 20
+set hold_margin            10
+set hold_buffer_pct        8
 
 # ----------------------------------------------------------------------------
 # Floorplan check

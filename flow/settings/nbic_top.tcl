@@ -53,13 +53,24 @@ set repair_tns_pct     20
 # repair_design (about 100 s at 48,000 cells).
 set timing_reweight_overflow 30
 
+# The rx I/O registers stand at their pins: three rows of 17 FEC output
+# registers fit under a 35 um pin group, two rows of 25 equalizer input
+# registers in the 52 um span of a partition.
+set io_register_plan   rx_registers.tcl
+set fec_register_rows  3
+set eq_register_rows   2
+
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-set clock_root_buffer  BUFx12_ASAP7_75t_L
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin        10
-set hold_buffer_pct    10
+# BUFx12 throughout, with leaf clusters of about 20 um across, so that on
+# M5 the insertion stays inside the clk_core and clk_rx budgets.
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx12_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 20
+set hold_margin            10
+set hold_buffer_pct        10
 
 # ----------------------------------------------------------------------------
 # Floorplan check
