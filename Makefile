@@ -23,7 +23,8 @@ help:
 	@echo "make <stage> LEVEL=<level>   or   make <level>-<stage>"
 	@echo "levels: $(LEVELS)"
 	@echo "stages: $(STAGES)"
-	@echo "make check                    flow through placement and its checks"
+	@echo "make check                    benches, mutants, partition flow through placement, early sign-off"
+	@echo "make signoff                  both levels to GDS and their whole sign-off"
 
 # ============================================================================
 # Sources
@@ -148,7 +149,7 @@ $(STAGES): %: $(LEVEL)-%
 # ============================================================================
 .PHONY: check flow-check
 
-check: flow-check
+check: model-check bench mutants flow-check early
 
 flow-check: $(BUILD)/nbic_port/place.odb
 	LEVEL=nbic_port BUILD_DIR=$(BUILD)/nbic_port $(OPENROAD) -no_init -no_splash -exit \
@@ -161,6 +162,49 @@ flow-check: $(BUILD)/nbic_port/place.odb
 	else \
 	    echo "check_floorplan: bad input rejected"; \
 	fi
+
+# ============================================================================
+# Project checks
+# ============================================================================
+SIGNOFF     ?= signoff
+CHECK_JOBS  ?= 8
+SIGNOFF_OUT  = $(BUILD)/signoff
+
+.PHONY: model-check bench mutants early signoff picture
+
+model-check:
+	$(MAKE) -C model check
+
+bench:
+	$(SIGNOFF) run signoff/nbic_port.toml --only lock,design,bench \
+	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_port.bench
+	$(SIGNOFF) run signoff/nbic_top.toml --only lock,design,bench \
+	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.bench
+
+mutants:
+	$(SIGNOFF) run signoff/nbic_port.toml --only mutants \
+	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_port.mutants
+	$(SIGNOFF) run signoff/nbic_top.toml --only mutants \
+	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.mutants
+
+# The partition is judged on its placed database, the top on its netlist
+early: $(BUILD)/nbic_port/place.odb $(BUILD)/nbic_top/synth.v
+	$(SIGNOFF) run signoff/nbic_port.toml --early $(BUILD)/nbic_port/place.odb \
+	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_port.early
+	$(SIGNOFF) run signoff/nbic_top.toml --early $(BUILD)/nbic_top/synth.v \
+	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.early
+
+# Both levels to GDS, then the whole sign-off of each
+signoff: $(BUILD)/nbic_port/final.odb $(BUILD)/nbic_port/abstract.lef $(BUILD)/nbic_top/final.odb
+	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS)
+	$(SIGNOFF) run signoff/nbic_top.toml -j $(CHECK_JOBS)
+
+# Layout picture of a level's placed database, for runs/
+picture: $(BUILD)/$(LEVEL)/place.odb
+	ODB=$< BOXES=$(BUILD)/$(LEVEL)/place.boxes $(OPENROAD) -no_init -no_splash -exit \
+	    tools/layout_boxes.tcl > $(BUILD)/$(LEVEL)/picture.log 2>&1
+	BOXES=$(BUILD)/$(LEVEL)/place.boxes PNG=runs/$(LEVEL)_place.png WIDTH=640 \
+	    klayout -zz -r tools/layout_picture.py >> $(BUILD)/$(LEVEL)/picture.log 2>&1
 
 # ============================================================================
 # Housekeeping

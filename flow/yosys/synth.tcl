@@ -36,7 +36,9 @@ hierarchy -check -top $design
 # ----------------------------------------------------------------------------
 # No adder map and no early ABC pass: the delay-driven mapping below on plain
 # gates is faster at this clock than the kit's full and half adders.
-synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+# Multipliers go through Booth rows, whose depth ABC keeps; left to ABC as
+# arrays their final adds became carry chains 30 cells deep.
+synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 opt -purge
