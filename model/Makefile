@@ -16,6 +16,7 @@ check: $(BUILD)/Vnbic_model_check
 	grep -q "MODEL PASS" $(BUILD)/check.log
 
 $(BUILD)/Vnbic_model_check: $(SOURCES) $(ROOT)/rtl/nbic_sine_table.svh
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -O3 -I$(ROOT)/rtl $(SOURCES) \
 	    --top-module nbic_model_check -Mdir $(BUILD)
 
