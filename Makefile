@@ -188,7 +188,8 @@ mutants:
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.mutants
 
 # The partition is judged on its placed database, the top on its netlist
-early: $(BUILD)/nbic_port/place.odb $(BUILD)/nbic_top/synth.v
+# with the partition's views
+early: $(BUILD)/nbic_port/place.odb $(BUILD)/nbic_port/abstract.lef $(BUILD)/nbic_top/synth.v
 	$(SIGNOFF) run signoff/nbic_port.toml --early $(BUILD)/nbic_port/place.odb \
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_port.early
 	$(SIGNOFF) run signoff/nbic_top.toml --early $(BUILD)/nbic_top/synth.v \

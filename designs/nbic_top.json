@@ -151,7 +151,8 @@
       "+test=grid",
       "+test=clock_loss",
       "+test=picker",
-      "+test=access_reset"
+      "+test=access_reset",
+      "+test=track"
     ],
     "seconds": 40
   },

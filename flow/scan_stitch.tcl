@@ -43,9 +43,29 @@ proc attach_tail {block name net} {
         $iterm disconnect
         $iterm connect $net
     } else {
-        set bterm [$block findBTerm $name]
+        set bterm   [$block findBTerm $name]
+        set old_net [$bterm getNet]
         $bterm disconnect
         $bterm connect $net
+        release_tied_net $old_net
+    }
+}
+
+# The RTL ties each scan output low. Once the port hangs on its chain, the
+# tie cell would be left driving a net of the port's name, which the
+# netlist writer joins to the port, so the tie and its net are removed.
+proc release_tied_net {net} {
+    if {$net eq "NULL"} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
     }
 }
 

@@ -177,7 +177,7 @@ module nbic_top_tb;
     // ------------------------------------------------------------------------
     localparam int PATTERN_MAX = 128;
 
-    typedef enum int {SOURCE_PATTERN, SOURCE_RANDOM} source_t;
+    typedef enum int {SOURCE_PATTERN, SOURCE_RANDOM, SOURCE_TONE} source_t;
 
     source_t           source_mode    [PORTS];
     logic [BUS_W-1:0]  pattern        [PORTS][PATTERN_MAX];
@@ -213,6 +213,28 @@ module nbic_top_tb;
         return word;
     endfunction
 
+    // Random PAM4 symbols plus one tone, in cycles per symbol
+    real    tone_frequency [PORTS];
+    real    tone_amplitude [PORTS];
+    real    tone_phase     [PORTS];
+    longint tone_symbol    [PORTS];
+
+    function automatic logic [BUS_W-1:0] tone_symbols(input int p);
+        int               level [4] = '{-288, -96, 96, 288};
+        logic [BUS_W-1:0] word;
+        real              turns;
+        int               value;
+        for (int k = 0; k < LANES; k++) begin
+            turns = tone_frequency[p] * real'(tone_symbol[p]) + tone_phase[p];
+            turns = turns - $floor(turns);
+            value = level[$urandom_range(3)] + int'(tone_amplitude[p] * $cos(2.0 * 3.14159265358979 * turns));
+            value = value > 511 ? 511 : (value < -512 ? -512 : value);
+            word[k*SYM_W +: SYM_W] = SYM_W'(value);
+            tone_symbol[p] = tone_symbol[p] + 1;
+        end
+        return word;
+    endfunction
+
     // The residual register copies the input while no estimate is applied,
     // so fec must equal the symbols driven three cycles earlier.
     for (genvar p = 0; p < PORTS; p++) begin : source
@@ -227,8 +249,12 @@ module nbic_top_tb;
                 fail($sformatf("port %0d fec %h, expected %h", p, fec_sym[p], sent_history[p][2]));
             end
 
+            track_cycle(p, fec_sym[p], sent_history[p][1]);
+
             if (source_mode[p] == SOURCE_RANDOM) begin
                 next_word = random_symbols();
+            end else if (source_mode[p] == SOURCE_TONE) begin
+                next_word = tone_symbols(p);
             end else begin
                 next_word = pattern[p][pattern_index[p]];
                 pattern_index[p] = (pattern_index[p] + 1 >= pattern_length[p]) ? 0 : pattern_index[p] + 1;
@@ -250,6 +276,135 @@ module nbic_top_tb;
             sent_count[p] = 0;
         end
         check_fec[p] = enable;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Partition models
+    // ------------------------------------------------------------------------
+    // The bench cannot see in which clk_rx cycle an access executes behind
+    // the crossing, so a timed write (OFFER, SLOT_RELEASE) forks one model
+    // copy for every cycle of its packet. Copies whose fec_sym leaves the pin
+    // are dropped, which soon leaves the copy of the right cycle.
+    class tracked_model extends port_model;
+        bit executed = 1'b0;
+    endclass
+
+    localparam int TRACK_COPIES = 400;
+
+    int              track_most = 0;
+
+    tracked_model    tracks          [PORTS][$];
+    bit              track_on        [PORTS];
+    int unsigned     track_warmup    [PORTS];
+    longint unsigned track_adapting  [PORTS];
+    bit              timed_open      [PORTS];
+    bit              timed_seen      [PORTS];
+    logic [7:0]      timed_address   [PORTS];
+    logic [31:0]     timed_data      [PORTS];
+    logic [7:0]      queued_address  [PORTS][$];
+    logic [31:0]     queued_data     [PORTS][$];
+
+    initial begin
+        for (int p = 0; p < PORTS; p++) begin
+            track_on[p]       = 1'b0;
+            track_warmup[p]   = 0;
+            track_adapting[p] = 0;
+            timed_open[p]     = 1'b0;
+            timed_seen[p]     = 1'b0;
+            tone_frequency[p] = 0.0;
+            tone_amplitude[p] = 0.0;
+            tone_phase[p]     = 0.0;
+            tone_symbol[p]    = 0;
+        end
+    end
+
+    // One clk_rx edge of port p, run at the falling edge after it: x is the
+    // word the partition took at that edge, and fec the residual register
+    // as it was before the edge.
+    task automatic track_cycle(input int p, input logic [BUS_W-1:0] fec, input logic [BUS_W-1:0] x);
+        tracked_model kept [$];
+        tracked_model copy;
+        logic [7:0]   address;
+        logic [31:0]  data;
+        bit           adapting;
+
+        if (!track_on[p]) begin
+            return;
+        end
+
+        // Compare every copy with the pin
+        if (track_warmup[p] > 0) begin
+            track_warmup[p]--;
+        end else begin
+            foreach (tracks[p][i]) begin
+                if (tracks[p][i].fec_sym() === fec) begin
+                    kept.push_back(tracks[p][i]);
+                end
+            end
+            if (kept.size() == 0) begin
+                fail($sformatf("port %0d fec %h, model %h (%0d copies)", p, fec, tracks[p][0].fec_sym(), tracks[p].size()));
+                return;
+            end
+            tracks[p] = kept;
+        end
+
+        // A finished packet leaves the copies that executed it
+        if (timed_seen[p] && !timed_open[p]) begin
+            kept = {};
+            foreach (tracks[p][i]) begin
+                if (tracks[p][i].executed) begin
+                    tracks[p][i].executed = 1'b0;
+                    kept.push_back(tracks[p][i]);
+                end
+            end
+            if (kept.size() == 0) begin
+                fail($sformatf("port %0d: no model copy fits the write to %h", p, timed_address[p]));
+                return;
+            end
+            tracks[p] = kept;
+        end
+        timed_seen[p] = timed_open[p];
+
+        // Fork, or apply one write whose cycle does not matter
+        if (timed_open[p]) begin
+            kept = {};
+            foreach (tracks[p][i]) begin
+                if (!tracks[p][i].executed) begin
+                    copy = new tracks[p][i];
+                    copy.executed = 1'b1;
+                    void'(copy.execute(1'b1, timed_address[p], timed_data[p]));
+                    kept.push_back(copy);
+                end
+            end
+            tracks[p] = {tracks[p], kept};
+            if (tracks[p].size() > track_most) begin
+                track_most = tracks[p].size();
+            end
+            if (tracks[p].size() > TRACK_COPIES) begin
+                fail($sformatf("port %0d: %0d model copies", p, tracks[p].size()));
+            end
+        end else if (queued_address[p].size() > 0) begin
+            address = queued_address[p].pop_front();
+            data    = queued_data[p].pop_front();
+            foreach (tracks[p][i]) begin
+                void'(tracks[p][i].execute(1'b1, address, data));
+            end
+        end
+
+        foreach (tracks[p][i]) begin
+            tracks[p][i].step(x);
+        end
+
+        // Cycles in which an estimate reaches the residual
+        adapting = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int k = 0; k < LANES; k++) begin
+                if (tracks[p][0].slot_active(s) && tracks[p][0].slot_est(s, k) != 0) begin
+                    adapting = 1'b1;
+                end
+            end
+        end
+        track_adapting[p] += adapting;
     endtask
 
     // ------------------------------------------------------------------------
@@ -340,6 +495,7 @@ module nbic_top_tb;
             "clock_loss":   test_index = 8;
             "picker":       test_index = 9;
             "access_reset": test_index = 10;
+            "track":        test_index = 11;
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
     end
@@ -401,6 +557,12 @@ module nbic_top_tb;
     initial begin
         wait (test_index == 10);
         test_access_reset();
+        pass();
+    end
+
+    initial begin
+        wait (test_index == 11);
+        test_track();
         pass();
     end
 

@@ -1268,3 +1268,130 @@
         core_reset_settings();
         wait_load_done();
     endtask
+
+    // ------------------------------------------------------------------------
+    // track
+    // ------------------------------------------------------------------------
+    task automatic track_start(input int p);
+        tracked_model model;
+        model = new();
+        tracks[p] = {model};
+        queued_address[p] = {};
+        queued_data[p] = {};
+        track_warmup[p] = 3;
+        track_adapting[p] = 0;
+        track_on[p] = 1'b1;
+    endtask
+
+    // Write that the models may take in any cycle, because no active slot
+    // reads the register
+    task automatic tracked_write(input int p, input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] expected = '0);
+        logic [31:0] reply;
+        write_expect_status(4'(p), address, data, STATUS_OK, reply);
+        if (reply !== expected) begin
+            fail($sformatf("port %0d write %h to %h replies %h, expected %h", p, data, address, reply, expected));
+        end
+        queued_address[p].push_back(address);
+        queued_data[p].push_back(data);
+    endtask
+
+    // Write whose execute cycle the models find from the symbols. Earlier
+    // copies are given time to resolve first, so the forks stay few.
+    task automatic timed_write(input int p, input logic [7:0] address, input logic [31:0] data,
+                               input logic [31:0] expected = '0);
+        logic [31:0] reply;
+        int unsigned waited = 0;
+        while (queued_address[p].size() > 0 || timed_seen[p]) begin
+            wait_core(1);
+        end
+        while (tracks[p].size() > 1 && waited < 400) begin
+            wait_core(1);
+            waited++;
+        end
+        timed_address[p] = address;
+        timed_data[p]    = data;
+        timed_open[p]    = 1'b1;
+        write_expect_status(4'(p), address, data, STATUS_OK, reply);
+        timed_open[p]    = 1'b0;
+        if (reply !== expected) begin
+            fail($sformatf("port %0d timed write %h to %h replies %h, expected %h", p, data, address, reply, expected));
+        end
+    endtask
+
+    task automatic track_offer(input int p, input logic [23:0] frequency, input logic [13:0] amplitude);
+        tracked_write(p, PORT_CFG_FREQ, {8'h00, frequency});
+        tracked_write(p, PORT_CFG_AMPPH, {16'($urandom), 2'b00, amplitude});
+        timed_write(p, PORT_OFFER, {27'd0, 1'b1, 4'd0}, 32'h1);
+    endtask
+
+    task automatic test_track();
+        logic [23:0]     frequency [PORTS];
+        logic [13:0]     amplitude [PORTS];
+        bit              written [PORTS];
+        longint unsigned stop;
+        int              releases = 0;
+        int              self_releases = 0;
+        int              p;
+
+        // Tones below the slicer margin, handed to the slots a quarter grid
+        // step off at most and at a random phase
+        for (int q = 0; q < PORTS; q++) begin
+            tone_frequency[q] = 0.02 + 0.43 * real'($urandom_range(1000)) / 1000.0;
+            tone_amplitude[q] = 60.0 + real'($urandom_range(35));
+            tone_phase[q]     = real'($urandom_range(999)) / 1000.0;
+            source_mode[q]    = SOURCE_TONE;
+            frequency[q]      = 24'(int'(tone_frequency[q] * 16777216.0) + int'($urandom_range(13106)) - 6553);
+            amplitude[q]      = 14'(int'(16.0 * tone_amplitude[q]));
+        end
+        start_checks();
+        for (int q = 0; q < PORTS; q++) begin
+            track_start(q);
+        end
+
+        // Lock intervals of 64 and 128 cycles step the slots through their
+        // stages. Odd ports sit below a release floor of 16383, so their
+        // slots release themselves after 15 intervals.
+        for (int q = 0; q < PORTS; q++) begin
+            tracked_write(q, PORT_LOCK, 32'h0F02_0300 | 32'((q / 2) % 2));
+            if (q % 2 == 1) begin
+                tracked_write(q, PORT_RELEASE_MIN, 32'd16383);
+            end
+            // No such slot, so refused
+            tracked_write(q, PORT_OFFER, {27'd0, 1'b1, 4'(SLOTS + $urandom_range(15 - SLOTS))}, 32'h0);
+            track_offer(q, frequency[q], amplitude[q]);
+            written[q] = 1'b0;
+        end
+
+        // Released slots are offered their tone again, and every fourth
+        // round one even port's slot is released by a write
+        stop = core_cycle + 3000;
+        for (int round = 0; core_cycle < stop; round++) begin
+            wait_core(50 + $urandom_range(100));
+            for (int q = 0; q < PORTS; q++) begin
+                if (!tracks[q][0].slot_active(0)) begin
+                    self_releases += !written[q];
+                    track_offer(q, frequency[q], amplitude[q]);
+                    written[q] = 1'b0;
+                end
+            end
+            p = 2 * ((round / 4) % (PORTS / 2));
+            if (round % 4 == 3 && tracks[p][0].slot_active(0)) begin
+                timed_write(p, slot_address(0, SLOT_RELEASE), 32'h0);
+                written[p] = 1'b1;
+                releases++;
+            end
+        end
+
+        for (int q = 0; q < PORTS; q++) begin
+            $display("track: port %0d, %0d cycles compared with an estimate applied", q, track_adapting[q]);
+            if (track_adapting[q] < 1500) begin
+                fail($sformatf("port %0d compared only %0d cycles with an estimate applied", q, track_adapting[q]));
+            end
+        end
+        $display("track: %0d self-releases, %0d release writes, at most %0d model copies",
+                 self_releases, releases, track_most);
+        if (self_releases == 0 || releases == 0) begin
+            fail("no slot released itself or by a write");
+        end
+    endtask
