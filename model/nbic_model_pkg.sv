@@ -329,8 +329,7 @@ package nbic_model_pkg;
         longint q    [LANES];
         longint c    [LANES];
         longint s    [LANES];
-        longint a    [LANES];
-        longint b    [LANES];
+        longint pair [LANES];
         longint est  [LANES];
         longint cref [REFERENCE_STAGES][LANES];
         longint sref [REFERENCE_STAGES][LANES];
@@ -338,8 +337,13 @@ package nbic_model_pkg;
         longint gq   [LANES];
         longint GI;
         longint GQ;
+        longint GIs;
+        longint GQs;
         longint step;
         longint amp_ref;
+        longint thr;
+        longint mi;
+        longint mq;
         longint m;
         longint m_prev;
         longint low_count;
@@ -409,8 +413,7 @@ package nbic_model_pkg;
                     state.slot[s].q[k]   = 0;
                     state.slot[s].c[k]   = 0;
                     state.slot[s].s[k]   = 0;
-                    state.slot[s].a[k]   = 0;
-                    state.slot[s].b[k]   = 0;
+                    state.slot[s].pair[k] = 0;
                     state.slot[s].est[k] = 0;
                     state.slot[s].gi[k]  = 0;
                     state.slot[s].gq[k]  = 0;
@@ -419,8 +422,11 @@ package nbic_model_pkg;
                         state.slot[s].sref[stage][k] = 0;
                     end
                 end
-                state.slot[s].GI = 0;
-                state.slot[s].GQ = 0;
+                state.slot[s].GI  = 0;
+                state.slot[s].GQ  = 0;
+                state.slot[s].GIs = 0;
+                state.slot[s].GQs = 0;
+                state.slot[s].thr = 0;
             end
 
             state.capturing     = 1'b0;
@@ -459,6 +465,8 @@ package nbic_model_pkg;
                 slot.off[k] = 0;
             slot.step           = 0;
             slot.amp_ref        = 0;
+            slot.mi             = 0;
+            slot.mq             = 0;
             slot.m              = 0;
             slot.m_prev         = 0;
             slot.low_count      = 0;
@@ -494,6 +502,7 @@ package nbic_model_pkg;
                 && slot.m >= (slot.amp_ref >> 2);
         endfunction
 
+        // The registered threshold takes this value on the next edge
         function longint release_threshold(slot_t slot);
             longint threshold;
             threshold = slot.amp_ref >> release_shift();
@@ -502,7 +511,7 @@ package nbic_model_pkg;
 
         function bit self_release(slot_t slot);
             return interval_end(slot)
-                && slot.m < release_threshold(slot)
+                && slot.m < slot.thr
                 && slot.low_count + 1 >= longint'(release_count());
         endfunction
 
@@ -700,22 +709,20 @@ package nbic_model_pkg;
             slot_t  slot;
             longint wi;
             longint wq;
-            longint wi_abs;
-            longint wq_abs;
             longint m;
 
             slot = old;
             wi = shift_right(old.WI, 10);
             wq = shift_right(old.WQ, 10);
 
-            // phase lookup and estimate products
+            // phase lookup and estimate products, the pair holding both
+            // products and the rounding constant
             for (int k = 0; k < LANES; k++) begin
-                slot.q[k]   = wrap_unsigned(old.P + old.off[k], PHASE_W) >> 14;
-                slot.c[k]   = table_cosine(old.q[k]);
-                slot.s[k]   = table_sine(old.q[k]);
-                slot.a[k]   = wi * old.c[k];
-                slot.b[k]   = wq * old.s[k];
-                slot.est[k] = wrap(shift_right(old.a[k] + old.b[k] + (longint'(1) << 14), 15), EST_W);
+                slot.q[k]    = wrap_unsigned(old.P + old.off[k], PHASE_W) >> 14;
+                slot.c[k]    = table_cosine(old.q[k]);
+                slot.s[k]    = table_sine(old.q[k]);
+                slot.pair[k] = wi * old.c[k] + wq * old.s[k] + (longint'(1) << 14);
+                slot.est[k]  = wrap(shift_right(old.pair[k], 15), EST_W);
             end
 
             // reference delay and error products
@@ -735,8 +742,11 @@ package nbic_model_pkg;
                 slot.GI += old.gi[k];
                 slot.GQ += old.gq[k];
             end
-            slot.GI = wrap(slot.GI, 24);
-            slot.GQ = wrap(slot.GQ, 24);
+            slot.GI  = wrap(slot.GI, 24);
+            slot.GQ  = wrap(slot.GQ, 24);
+            slot.GIs = shift_right(old.GI, int'(old.step));
+            slot.GQs = shift_right(old.GQ, int'(old.step));
+            slot.thr = release_threshold(old);
 
             if (!old.active || releasing)
                 return cleared(slot);
@@ -750,19 +760,19 @@ package nbic_model_pkg;
             slot.I = wrap(old.I - shift_right(old.WQ + ((longint'(1) << ki()) >>> 1), ki()), PHASE_W);
 
             // LMS weights
-            slot.WI = saturate(old.WI + shift_right(old.GI, int'(old.step)), WEIGHT_W);
-            slot.WQ = saturate(old.WQ + shift_right(old.GQ, int'(old.step)), WEIGHT_W);
+            slot.WI = saturate(old.WI + old.GIs, WEIGHT_W);
+            slot.WQ = saturate(old.WQ + old.GQs, WEIGHT_W);
 
-            // lock detector
-            wi_abs = magnitude(wi);
-            wq_abs = magnitude(wq);
-            m = wi_abs > wq_abs ? wi_abs + (wq_abs >> 1) : wq_abs + (wi_abs >> 1);
+            // lock detector, m from the registered magnitudes
+            slot.mi = magnitude(wi);
+            slot.mq = magnitude(wq);
+            m = old.mi > old.mq ? old.mi + (old.mq >> 1) : old.mq + (old.mi >> 1);
             slot.m = m > 16383 ? 16383 : m;
             slot.interval_count = wrap_unsigned(old.interval_count + 1, INTERVAL_W);
             if (interval_end(old)) begin
                 if (settled(old) && old.step < longint'(step_track()))
                     slot.step = old.step + 1;
-                if (old.m < release_threshold(old))
+                if (old.m < old.thr)
                     slot.low_count = wrap_unsigned(old.low_count + 1, 4);
                 else
                     slot.low_count = 0;

@@ -30,6 +30,8 @@ module nbic_lock_detector
 
     logic [AMP_W-1:0]    abs_i;
     logic [AMP_W-1:0]    abs_q;
+    logic [AMP_W-1:0]    abs_i_q;
+    logic [AMP_W-1:0]    abs_q_q;
     logic [AMP_W-1:0]    sum_i_major;
     logic [AMP_W-1:0]    sum_q_major;
     logic [AMP_W-1:0]    magnitude_prev;
@@ -38,6 +40,7 @@ module nbic_lock_detector
     logic [3:0]          low_count;
     logic [AMP_W-1:0]    change;
     logic [AMP_W-1:0]    scaled_ref;
+    logic [AMP_W-1:0]    threshold;
     logic                interval_end;
     logic                settled;
     logic                below;
@@ -47,21 +50,29 @@ module nbic_lock_detector
     // ------------------------------------------------------------------------
     // Amplitude estimate
     // ------------------------------------------------------------------------
-    assign abs_i   = operand_i[OPERAND_W-1] ? AMP_W'(-operand_i) : AMP_W'(operand_i);
-    assign abs_q   = operand_q[OPERAND_W-1] ? AMP_W'(-operand_q) : AMP_W'(operand_q);
+    assign abs_i = operand_i[OPERAND_W-1] ? AMP_W'(-operand_i) : AMP_W'(operand_i);
+    assign abs_q = operand_q[OPERAND_W-1] ? AMP_W'(-operand_q) : AMP_W'(operand_q);
 
     // Both sums are formed beside the compare to keep one adder on the path.
     // They stay below 12289 for 14-bit operands, so no saturation is needed.
-    assign sum_i_major = abs_i + (abs_q >> 1);
-    assign sum_q_major = abs_q + (abs_i >> 1);
+    assign sum_i_major = abs_i_q + (abs_q_q >> 1);
+    assign sum_q_major = abs_q_q + (abs_i_q >> 1);
 
+    // The magnitudes have a register of their own, because the weights also
+    // drive every estimate product. m follows the weights two cycles later.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            abs_i_q   <= '0;
+            abs_q_q   <= '0;
             magnitude <= '0;
         end else if (start || clear) begin
+            abs_i_q   <= '0;
+            abs_q_q   <= '0;
             magnitude <= '0;
         end else if (active) begin
-            magnitude <= (abs_i > abs_q) ? sum_i_major : sum_q_major;
+            abs_i_q   <= abs_i;
+            abs_q_q   <= abs_q;
+            magnitude <= (abs_i_q > abs_q_q) ? sum_i_major : sum_q_major;
         end
     end
 
@@ -75,11 +86,21 @@ module nbic_lock_detector
     assign change     = (magnitude > magnitude_prev) ? magnitude - magnitude_prev : magnitude_prev - magnitude;
     assign settled    = (change <= (magnitude >> lock_tol)) && (magnitude >= (reference >> 2));
     assign scaled_ref = reference >> release_shift;
-    assign below      = (magnitude < scaled_ref) || (magnitude < release_min);
+    assign below      = magnitude < threshold;
     assign low_limit  = ({1'b0, low_count} + 5'd1) >= {1'b0, release_count};
 
     assign self_release = interval_end && below && low_limit;
     assign clear        = release_write || self_release;
+
+    // The release threshold is registered, because the release clears every
+    // slot register. It follows a change of its fields one cycle later.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            threshold <= '0;
+        end else begin
+            threshold <= (scaled_ref > release_min) ? scaled_ref : release_min;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Lock state

@@ -27,18 +27,20 @@ module nbic_nco
     logic        [LANES-1:1][PHASE_W-1:0] offset;
     logic        [PHASE_W-1:0]    lane_phase [LANES];
     logic signed [WEIGHT_W-1:0]   phase_correction;
-    logic        [31:0]           integrator_rounding;
-    logic signed [32:0]           integrator_rounded;
-    logic signed [32:0]           integrator_correction;
+    logic signed [WEIGHT_W-1:0]   integrator_shift;
+    logic        [31:0]           integrator_bits;
+    logic                         integrator_round;
 
-    assign freq_sum              = freq + integrator;
-    assign phase_correction      = weight_q >>> kp;
+    assign freq_sum         = freq + integrator;
+    assign phase_correction = weight_q >>> kp;
 
     // The integrator step is rounded, not floored: a floor drifts I by half
-    // an LSB each cycle, which beats the pull-in of small tones.
-    assign integrator_rounding   = (32'd1 << ki) >> 1;
-    assign integrator_rounded    = 33'(weight_q) + $signed({1'b0, integrator_rounding});
-    assign integrator_correction = integrator_rounded >>> ki;
+    // an LSB each cycle, which beats the pull-in of small tones. The rounded
+    // shift (WQ + 2^(ki-1)) >>> ki is taken as (WQ >>> ki) + WQ[ki-1], which
+    // is exact for every ki and saves an adder ahead of the subtract.
+    assign integrator_shift = weight_q >>> ki;
+    assign integrator_bits  = {{(31-WEIGHT_W){weight_q[WEIGHT_W-1]}}, weight_q, 1'b0};
+    assign integrator_round = integrator_bits[ki];
 
     // ------------------------------------------------------------------------
     // Phase loop
@@ -59,7 +61,7 @@ module nbic_nco
             integrator <= '0;
             phase      <= '0;
         end else if (active) begin
-            integrator <= integrator - integrator_correction[PHASE_W-1:0];
+            integrator <= integrator - integrator_shift - PHASE_W'(integrator_round);
             phase      <= phase + freq_eff5 - phase_correction;
         end
     end

@@ -37,13 +37,15 @@ module nbic_port
     output logic [SCAN_CHAINS-1:0]        scan_out
 );
 
+    localparam int ERROR_DIGITS = (ERROR_W + 1) / 2;
+
     logic                                   rst_n;
     logic                                   capture_arm;
     logic                                   capture_seq;
     logic                                   capturing;
     logic                                   bypass;
     logic [LANES-1:0][SYM_W-1:0]            residual;
-    logic [LANES-1:0][ERROR_W-1:0]          error;
+    logic [LANES-1:0][ERROR_DIGITS-1:0][2:0] error_digits;
     logic [SLOTS-1:0][LANES-1:0][EST_W-1:0] estimate;
 
     logic [SLOTS-1:0]                       slot_start;
@@ -148,7 +150,7 @@ module nbic_port
             .release_shift (release_shift),
             .release_count (release_count),
             .release_min   (release_min),
-            .error         (error),
+            .error_digits  (error_digits),
             .estimate      (estimate[s]),
             .active        (slot_active[s]),
             .self_release  (slot_self_release[s]),
@@ -166,12 +168,12 @@ module nbic_port
     // Subtract and slice
     // ------------------------------------------------------------------------
     nbic_subtract_slice u_subtract (
-        .clk      (clk_rx),
-        .bypass   (bypass),
-        .symbol   (eq_sym),
-        .estimate (estimate),
-        .residual (residual),
-        .error    (error)
+        .clk          (clk_rx),
+        .bypass       (bypass),
+        .symbol       (eq_sym),
+        .estimate     (estimate),
+        .residual     (residual),
+        .error_digits (error_digits)
     );
 
     // ------------------------------------------------------------------------

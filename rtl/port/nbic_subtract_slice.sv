@@ -10,11 +10,12 @@ module nbic_subtract_slice
     input  logic [LANES-1:0][SYM_W-1:0]                   symbol,
     input  logic [SLOTS-1:0][LANES-1:0][EST_W-1:0]        estimate,
     output logic [LANES-1:0][SYM_W-1:0]                   residual,
-    output logic [LANES-1:0][ERROR_W-1:0]                 error
+    output logic [LANES-1:0][(ERROR_W+1)/2-1:0][2:0]      error_digits
 );
 
-    localparam int DIFF_W  = EST_W + 2;
-    localparam int SLICE_W = SYM_W + 1;
+    localparam int DIFF_W       = EST_W + 2;
+    localparam int SLICE_W      = SYM_W + 1;
+    localparam int ERROR_DIGITS = (ERROR_W + 1) / 2;
 
     localparam logic signed [DIFF_W-1:0] SYMBOL_MAX = DIFF_W'((1 << (SYM_W - 1)) - 1);
     localparam logic signed [DIFF_W-1:0] SYMBOL_MIN = DIFF_W'(-(1 << (SYM_W - 1)));
@@ -26,6 +27,7 @@ module nbic_subtract_slice
     logic        [DIFF_W-1:0]             difference  [LANES];
     logic        [SLICE_W-1:0]            decision    [LANES];
     logic        [SLICE_W-1:0]            slice_error [LANES];
+    logic        [ERROR_W+1:0]            error_bits  [LANES];
 
     // ------------------------------------------------------------------------
     // Subtract
@@ -43,17 +45,19 @@ module nbic_subtract_slice
     end
 
     // The symbol path has no reset, because symbols pass uncancelled while
-    // the estimates are held at zero.
+    // the estimates are held at zero. The difference fits the residual when
+    // its bits above the residual's sign bit all equal that sign bit, which
+    // keeps a second carry chain off this path from the input port.
     always_ff @(posedge clk) begin
         for (int k = 0; k < LANES; k++) begin
             if (bypass) begin
                 residual[k] <= symbol[k];
-            end else if ($signed(difference[k]) > SYMBOL_MAX) begin
-                residual[k] <= SYMBOL_MAX[SYM_W-1:0];
-            end else if ($signed(difference[k]) < SYMBOL_MIN) begin
+            end else if (difference[k][DIFF_W-1:SYM_W-1] == '0 || difference[k][DIFF_W-1:SYM_W-1] == '1) begin
+                residual[k] <= difference[k][SYM_W-1:0];
+            end else if (difference[k][DIFF_W-1]) begin
                 residual[k] <= SYMBOL_MIN[SYM_W-1:0];
             end else begin
-                residual[k] <= difference[k][SYM_W-1:0];
+                residual[k] <= SYMBOL_MAX[SYM_W-1:0];
             end
         end
     end
@@ -73,13 +77,24 @@ module nbic_subtract_slice
                 decision[k] = SLICE_W'(SLICE_OUTER);
             end
             slice_error[k] = SLICE_W'($signed(residual[k])) - decision[k];
+            error_bits[k]  = {slice_error[k][ERROR_W-1], slice_error[k][ERROR_W-1:0], 1'b0};
         end
     end
 
+    // The error is registered as radix-4 Booth digits {negate, two, one},
+    // which takes the digit decode off the gradient products.
     always_ff @(posedge clk) begin
         for (int k = 0; k < LANES; k++) begin
-            error[k] <= slice_error[k][ERROR_W-1:0];
+            for (int i = 0; i < ERROR_DIGITS; i++) begin
+                error_digits[k][i] <= booth_digit(error_bits[k][2*i +: 3]);
+            end
         end
     end
+
+    function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+        booth_digit[0] = bits[1] ^ bits[0];
+        booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+        booth_digit[2] = bits[2];
+    endfunction
 
 endmodule

@@ -21,7 +21,7 @@ module nbic_tone_slot
     input  logic        [3:0]                 release_shift,
     input  logic        [3:0]                 release_count,
     input  logic        [AMP_W-1:0]           release_min,
-    input  logic        [LANES-1:0][ERROR_W-1:0] error,
+    input  logic        [LANES-1:0][(ERROR_W+1)/2-1:0][2:0] error_digits,
     output logic        [LANES-1:0][EST_W-1:0]   estimate,
     output logic                              active,
     output logic                              self_release,
@@ -34,25 +34,38 @@ module nbic_tone_slot
     output logic        [AMP_W-1:0]           reference
 );
 
-    localparam int PRODUCT_W  = OPERAND_W + TRIG_W;
-    localparam int GRADIENT_W = ERROR_W + TRIG_W;
-    localparam int DELAY      = 4;
+    localparam int PRODUCT_W    = OPERAND_W + TRIG_W;
+    localparam int PAIR_W       = PRODUCT_W + 1;
+    localparam int GRADIENT_W   = ERROR_W + TRIG_W;
+    localparam int DELAY        = 4;
+    localparam int DIGITS       = TRIG_W / 2;
+    localparam int ERROR_DIGITS = (ERROR_W + 1) / 2;
 
-    localparam logic [PRODUCT_W:0] ROUNDING = (PRODUCT_W+1)'(1 << 14);
+    typedef logic [PAIR_W-1:0] row_t;
+    typedef logic [1:0][PAIR_W-1:0] pair_t;
+
+    localparam row_t ROUNDING = row_t'(1 << 14);
 
     logic                                   clear;
     logic        [LANES-1:0][9:0]           table_phase;
     logic        [LANES-1:0][TRIG_W-1:0]    cosine;
     logic        [LANES-1:0][TRIG_W-1:0]    sine;
-    logic        [LANES-1:0][PRODUCT_W-1:0] product_i;
-    logic        [LANES-1:0][PRODUCT_W-1:0] product_q;
-    logic        [PRODUCT_W:0]              estimate_sum [LANES];
+    logic        [2*DIGITS:0][PAIR_W-1:0]   estimate_rows [LANES];
+    pair_t                                  estimate_pair [LANES];
+    pair_t                                  estimate_pair_q [LANES];
+    row_t                                   estimate_sum [LANES];
     logic        [DELAY-1:0][LANES-1:0][TRIG_W-1:0] cosine_ref;
     logic        [DELAY-1:0][LANES-1:0][TRIG_W-1:0] sine_ref;
+    logic        [ERROR_DIGITS:0][PAIR_W-1:0] gradient_rows_i [LANES];
+    logic        [ERROR_DIGITS:0][PAIR_W-1:0] gradient_rows_q [LANES];
+    row_t                                   gradient_product_i [LANES];
+    row_t                                   gradient_product_q [LANES];
     logic        [LANES-1:0][GRADIENT_W-1:0] gradient_i;
     logic        [LANES-1:0][GRADIENT_W-1:0] gradient_q;
     logic signed [WEIGHT_W-1:0]             gradient_sum_i;
     logic signed [WEIGHT_W-1:0]             gradient_sum_q;
+    logic signed [WEIGHT_W-1:0]             gradient_step_i;
+    logic signed [WEIGHT_W-1:0]             gradient_step_q;
     logic signed [WEIGHT_W-1:0]             weight_i;
     logic signed [WEIGHT_W-1:0]             weight_q;
     logic signed [WEIGHT_W:0]               update_i;
@@ -116,28 +129,104 @@ module nbic_tone_slot
     );
 
     // ------------------------------------------------------------------------
+    // Multiplier arithmetic
+    // ------------------------------------------------------------------------
+    // Products are radix-4 Booth rows reduced by carry-save adders. The negate
+    // bit of each row sits in the free low bits of the next row, and the last
+    // ones go to an extra row.
+    function automatic row_t booth_row(input row_t multiplicand, input logic [2:0] bits);
+        logic one;
+        logic two;
+        one = bits[1] ^ bits[0];
+        two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+        return booth_select(multiplicand, {bits[2], two, one});
+    endfunction
+
+    // Row of a decoded digit {negate, two, one}
+    function automatic row_t booth_select(input row_t multiplicand, input logic [2:0] digit);
+        return (({PAIR_W{digit[0]}} & multiplicand) | ({PAIR_W{digit[1]}} & (multiplicand << 1))) ^ {PAIR_W{digit[2]}};
+    endfunction
+
+    // Three rows to two
+    function automatic pair_t add3(input row_t a, input row_t b, input row_t c);
+        pair_t result;
+        result[0] = a ^ b ^ c;
+        result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+        return result;
+    endfunction
+
+    // Six rows to two in three levels
+    function automatic pair_t reduce_six(input logic [5:0][PAIR_W-1:0] rows);
+        logic [3:0][PAIR_W-1:0] four;
+        logic [2:0][PAIR_W-1:0] three;
+        four[1:0]  = add3(rows[0], rows[1], rows[2]);
+        four[3:2]  = add3(rows[3], rows[4], rows[5]);
+        three[1:0] = add3(four[0], four[1], four[2]);
+        three[2]   = four[3];
+        return add3(three[0], three[1], three[2]);
+    endfunction
+
+    // Thirteen rows to two in five levels
+    function automatic pair_t reduce_thirteen(input logic [12:0][PAIR_W-1:0] rows);
+        logic [8:0][PAIR_W-1:0] nine;
+        logic [5:0][PAIR_W-1:0] six;
+        logic [3:0][PAIR_W-1:0] four;
+        logic [2:0][PAIR_W-1:0] three;
+        for (int g = 0; g < 4; g++) begin
+            nine[2*g +: 2] = add3(rows[3*g], rows[3*g + 1], rows[3*g + 2]);
+        end
+        nine[8] = rows[12];
+        for (int g = 0; g < 3; g++) begin
+            six[2*g +: 2] = add3(nine[3*g], nine[3*g + 1], nine[3*g + 2]);
+        end
+        four[1:0]  = add3(six[0], six[1], six[2]);
+        four[3:2]  = add3(six[3], six[4], six[5]);
+        three[1:0] = add3(four[0], four[1], four[2]);
+        three[2]   = four[3];
+        return add3(three[0], three[1], three[2]);
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Estimate synthesizer
     // ------------------------------------------------------------------------
+    // Both products of a lane and the rounding constant are reduced to one
+    // carry-save pair, and the pair is added at the est register.
     always_comb begin
+        logic [TRIG_W:0] cosine_digits;
+        logic [TRIG_W:0] sine_digits;
+        logic            cosine_last;
+        logic            sine_last;
         for (int k = 0; k < LANES; k++) begin
-            estimate_sum[k] = (PRODUCT_W+1)'($signed(product_i[k])) + (PRODUCT_W+1)'($signed(product_q[k])) + ROUNDING;
+            cosine_digits = {cosine[k], 1'b0};
+            sine_digits   = {sine[k], 1'b0};
+            for (int i = 0; i < DIGITS; i++) begin
+                estimate_rows[k][i]          = booth_row(row_t'($signed(operand_i)), cosine_digits[2*i +: 3]) << (2 * i);
+                estimate_rows[k][DIGITS + i] = booth_row(row_t'($signed(operand_q)), sine_digits[2*i +: 3]) << (2 * i);
+                if (i > 0) begin
+                    estimate_rows[k][i][2*i - 2]          = cosine_digits[2*i];
+                    estimate_rows[k][DIGITS + i][2*i - 2] = sine_digits[2*i];
+                end
+            end
+            cosine_last = cosine_digits[TRIG_W];
+            sine_last   = sine_digits[TRIG_W];
+            estimate_rows[k][2*DIGITS] = ROUNDING | (row_t'({cosine_last & sine_last, cosine_last ^ sine_last}) << (TRIG_W - 2));
+            estimate_pair[k] = reduce_thirteen(estimate_rows[k]);
+            estimate_sum[k]  = estimate_pair_q[k][0] + estimate_pair_q[k][1];
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            cosine    <= '0;
-            sine      <= '0;
-            product_i <= '0;
-            product_q <= '0;
-            estimate  <= '0;
+            cosine          <= '0;
+            sine            <= '0;
+            estimate_pair_q <= '{default: '0};
+            estimate        <= '0;
         end else begin
             for (int k = 0; k < LANES; k++) begin
-                cosine[k]    <= cosine_lookup(table_phase[k]);
-                sine[k]      <= sine_lookup(table_phase[k]);
-                product_i[k] <= PRODUCT_W'($signed(operand_i)) * PRODUCT_W'($signed(cosine[k]));
-                product_q[k] <= PRODUCT_W'($signed(operand_q)) * PRODUCT_W'($signed(sine[k]));
-                estimate[k]  <= estimate_sum[k][PRODUCT_W -: EST_W];
+                cosine[k]          <= cosine_lookup(table_phase[k]);
+                sine[k]            <= sine_lookup(table_phase[k]);
+                estimate_pair_q[k] <= estimate_pair[k];
+                estimate[k]        <= estimate_sum[k][PAIR_W-1 -: EST_W];
             end
         end
     end
@@ -162,6 +251,28 @@ module nbic_tone_slot
     // ------------------------------------------------------------------------
     // Error correlation
     // ------------------------------------------------------------------------
+    // The error arrives as Booth digits, shared by both products of a lane
+    always_comb begin
+        for (int k = 0; k < LANES; k++) begin
+            for (int i = 0; i < ERROR_DIGITS; i++) begin
+                gradient_rows_i[k][i] = booth_select(row_t'($signed(cosine_ref[DELAY-1][k])), error_digits[k][i]) << (2 * i);
+                gradient_rows_q[k][i] = booth_select(row_t'($signed(sine_ref[DELAY-1][k])), error_digits[k][i]) << (2 * i);
+                if (i > 0) begin
+                    gradient_rows_i[k][i][2*i - 2] = error_digits[k][i-1][2];
+                    gradient_rows_q[k][i][2*i - 2] = error_digits[k][i-1][2];
+                end
+            end
+            gradient_rows_i[k][ERROR_DIGITS] = row_t'(error_digits[k][ERROR_DIGITS-1][2]) << (2 * ERROR_DIGITS - 2);
+            gradient_rows_q[k][ERROR_DIGITS] = row_t'(error_digits[k][ERROR_DIGITS-1][2]) << (2 * ERROR_DIGITS - 2);
+            gradient_product_i[k] = pair_add(reduce_six(gradient_rows_i[k]));
+            gradient_product_q[k] = pair_add(reduce_six(gradient_rows_q[k]));
+        end
+    end
+
+    function automatic row_t pair_add(input pair_t pair);
+        return pair[0] + pair[1];
+    endfunction
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             gradient_i     <= '0;
@@ -170,26 +281,46 @@ module nbic_tone_slot
             gradient_sum_q <= '0;
         end else begin
             for (int k = 0; k < LANES; k++) begin
-                gradient_i[k] <= GRADIENT_W'($signed(error[k])) * GRADIENT_W'($signed(cosine_ref[DELAY-1][k]));
-                gradient_q[k] <= GRADIENT_W'($signed(error[k])) * GRADIENT_W'($signed(sine_ref[DELAY-1][k]));
+                gradient_i[k] <= gradient_product_i[k][GRADIENT_W-1:0];
+                gradient_q[k] <= gradient_product_q[k][GRADIENT_W-1:0];
             end
             gradient_sum_i <= lane_sum(gradient_i);
             gradient_sum_q <= lane_sum(gradient_q);
         end
     end
 
+    // Five products to a carry-save pair in three levels, then one add
     function automatic logic signed [WEIGHT_W-1:0] lane_sum(input logic [LANES-1:0][GRADIENT_W-1:0] term);
-        lane_sum = '0;
+        logic [LANES-1:0][PAIR_W-1:0] rows;
+        pair_t                        first;
+        pair_t                        second;
+        pair_t                        third;
         for (int k = 0; k < LANES; k++) begin
-            lane_sum = lane_sum + WEIGHT_W'($signed(term[k]));
+            rows[k] = row_t'($signed(term[k]));
         end
+        first  = add3(rows[0], rows[1], rows[2]);
+        second = add3(first[0], first[1], rows[3]);
+        third  = add3(second[0], second[1], rows[4]);
+        return WEIGHT_W'(pair_add(third));
     endfunction
 
     // ------------------------------------------------------------------------
     // Weight update
     // ------------------------------------------------------------------------
-    assign update_i = (WEIGHT_W+1)'(weight_i) + (WEIGHT_W+1)'(gradient_sum_i >>> step);
-    assign update_q = (WEIGHT_W+1)'(weight_q) + (WEIGHT_W+1)'(gradient_sum_q >>> step);
+    // The step shift has a register of its own, so the weight recurrence is
+    // one add and the saturation.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gradient_step_i <= '0;
+            gradient_step_q <= '0;
+        end else begin
+            gradient_step_i <= gradient_sum_i >>> step;
+            gradient_step_q <= gradient_sum_q >>> step;
+        end
+    end
+
+    assign update_i = (WEIGHT_W+1)'(weight_i) + (WEIGHT_W+1)'(gradient_step_i);
+    assign update_q = (WEIGHT_W+1)'(weight_q) + (WEIGHT_W+1)'(gradient_step_q);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
