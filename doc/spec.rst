@@ -117,21 +117,22 @@ slot is active (all wrap 24 unless stated).
 
 ::
 
-    fe(t+1)   = F(t) + I(t)
-    fe5(t+1)  = 5 * fe(t)
-    offk(t+1) = k * fe(t)                                  k = 1..4, off0 = 0
-    P(t+1)    = P(t) + fe5(t) - (WQ(t) >>> kp)
-    I(t+1)    = I(t) - ((WQ(t) + h) >>> ki)                 h = 2^(ki-1), 0 for ki = 0
-    qk(t+1)   = (P(t) + offk(t))[23:14]
-    ck(t+1)   = COS(qk(t))          sk(t+1) = SIN(qk(t))
-    ak(t+1)   = wi(t) * ck(t)       bk(t+1) = wq(t) * sk(t)
-    estk(t+1) = (ak(t) + bk(t) + 2^14) >>> 15
-    crefk(t)  = ck(t-4)             srefk(t) = sk(t-4)     four register stages
-    gik(t+1)  = ek(t) * crefk(t)    gqk(t+1) = ek(t) * srefk(t)
-    GI(t+1)   = gi0(t) + ... + gi4(t)
-    GQ(t+1)   = gq0(t) + ... + gq4(t)
-    WI(t+1)   = sat24(WI(t) + (GI(t) >>> step(t)))
-    WQ(t+1)   = sat24(WQ(t) + (GQ(t) >>> step(t)))
+    fe(t+1)    = F(t) + I(t)
+    fe5(t+1)   = 5 * fe(t)
+    offk(t+1)  = k * fe(t)                                  k = 1..4, off0 = 0
+    P(t+1)     = P(t) + fe5(t) - (WQ(t) >>> kp)
+    I(t+1)     = I(t) - (WQ(t) >>> ki) - WQ(t)[ki-1]
+    qk(t+1)    = (P(t) + offk(t))[23:14]
+    ck(t+1)    = COS(qk(t))          sk(t+1) = SIN(qk(t))
+    pairk(t+1) = wi(t) * ck(t) + wq(t) * sk(t) + 2^14       carry-save, 27 bit
+    estk(t+1)  = pairk(t) >>> 15
+    crefk(t)   = ck(t-4)             srefk(t) = sk(t-4)     four register stages
+    gik(t+1)   = ek(t) * crefk(t)    gqk(t+1) = ek(t) * srefk(t)
+    GI(t+1)    = gi0(t) + ... + gi4(t)
+    GQ(t+1)    = gq0(t) + ... + gq4(t)
+    GIs(t+1)   = GI(t) >>> step(t)   GQs(t+1) = GQ(t) >>> step(t)
+    WI(t+1)    = sat24(WI(t) + GIs(t))
+    WQ(t+1)    = sat24(WQ(t) + GQs(t))
 
 The operands are wi = WI >>> 10 and wq = WQ >>> 10. The estimate of a tone
 A cos(theta + phi) is wi cos + wq sin, which gives wi = A cos(phi) and
@@ -140,14 +141,22 @@ from the table phases q(t-3) and so from P(t-4). Counted from the eqN_sym pin,
 one register earlier, it uses P(t-3).
 
 The integrator step is rounded. A floor would drift I by half an LSB in every
-cycle, which is more than the pull-in of a small tone. The sum WQ + h is formed
-in 33 bits, so it cannot overflow for any ki up to 31.
+cycle, which is more than the pull-in of a small tone. The rounded shift
+(WQ + 2^(ki-1)) >>> ki equals (WQ >>> ki) + WQ[ki-1], and the recurrence uses
+the second form, which needs no sum ahead of the shift and holds for every ki
+up to 31. WQ[-1] is 0, so ki = 0 is not rounded, and the bits of WQ above 23
+are its sign bit.
 
-The pipeline registers (q, c, s, a, b, est, cref, sref, gi, gq, GI and GQ) run
-in every cycle whether the slot is active or not. While the slot is inactive,
-F, I, P, WI, WQ, fe, fe5 and off are held at 0. The constants kp, ki, step_acq
-and step_track are taken from the LOOP and STEP registers (Interface
-Specification, section 6).
+The pair register holds the two products of a lane and the rounding constant
+as two carry-save rows, and est adds them. Only the sum of the rows is
+specified. The e register holds the slicer error as radix-4 Booth digits,
+which represent exactly the values of e in section 3.4.
+
+The pipeline registers (q, c, s, pair, est, cref, sref, gi, gq, GI, GQ, GIs
+and GQs) run in every cycle whether the slot is active or not. While the slot
+is inactive, F, I, P, WI, WQ, fe, fe5 and off are held at 0. The constants kp,
+ki, step_acq and step_track are taken from the LOOP and STEP registers
+(Interface Specification, section 6).
 
 A slot starts in the cycle in which an accepted OFFER write executes. On that
 edge active becomes 1, F takes the offered frequency, P takes
@@ -156,8 +165,8 @@ the offered amplitude. I, WI, WQ, fe, fe5, off and the lock detector state go
 to 0. Because fe and fe5 start at 0, P does not advance by the frequency for
 three cycles, and the estimate reaches the handed phase at block start+7
 (eq_sym in cycle start+7, where start is the cycle in which the OFFER
-executes). GI and GQ are not cleared, so the first weight updates use the
-products that the pipeline formed before the start.
+executes). GI, GQ, GIs and GQs are not cleared, so the first weight updates
+use the products that the pipeline formed before the start.
 
 Weights always start at 0, because the offered phase is known only to within a
 full turn by the time the slot starts, and a weight at a wrong phase would
@@ -207,30 +216,35 @@ the symbols pass through uncancelled.
 -----------------
 
 Each active slot measures the length of its weight vector once per cycle and
-compares it at the end of every interval.
+compares it at the end of every interval. The operand magnitudes are
+registered first, so m follows the weights two cycles later. The release
+threshold is registered in every cycle, active or not, and follows ref and its
+register fields one cycle later.
 
 ::
 
-    m(t+1) = max(|wi(t)|, |wq(t)|) + (min(|wi(t)|, |wq(t)|) >> 1)     14 bit unsigned
+    |wi|r(t+1) = |wi(t)|              |wq|r(t+1) = |wq(t)|
+    m(t+1)     = max(|wi|r(t), |wq|r(t)) + (min(|wi|r(t), |wq|r(t)) >> 1)
+    thr(t+1)   = max(ref(t) >> release_shift, release_min)
 
-Because wi and wq are at most 8192 in magnitude, m is at most 12,288 and never
-needs to saturate. The interval counter is 21 bits wide. It is 0 in the first
-active cycle and counts every active cycle. An interval ends in a cycle in
-which the low lock_interval + 6 bits of the counter are all ones, which is
-every 2^(lock_interval + 6) cycles from the slot start. At an interval end the
-slot does the following:
+The magnitudes and m are 14 bit unsigned. Because wi and wq are at most 8192
+in magnitude, m is at most 12,288 and never needs to saturate. The interval
+counter is 21 bits wide. It is 0 in the first active cycle and counts every
+active cycle. An interval ends in a cycle in which the low lock_interval + 6
+bits of the counter are all ones, which is every 2^(lock_interval + 6) cycles
+from the slot start. At an interval end the slot does the following:
 
 * The slot is settled when ``|m - m_prev| <= (m >> lock_tol)`` and
   ``m >= (ref >> 2)``. A settled slot with step < step_track increments step.
-* The release threshold is ``thr = max(ref >> release_shift, release_min)``.
-  If m < thr and low_count + 1 >= release_count, the slot is released on that
+* If m < thr and low_count + 1 >= release_count, the slot is released on that
   edge. Otherwise low_count increments if m < thr and returns to 0 if not.
 * m_prev takes m.
 
-The lock state (m, m_prev, low_count and the interval counter) clears when the
-slot starts and when it is released. The floor release_min keeps a slot that
-was handed a weak or stale tone from holding on indefinitely. The fields are in
-the LOCK and RELEASE_MIN registers (Interface Specification, section 6).
+The lock state (``|wi|r``, ``|wq|r``, m, m_prev, low_count and the interval
+counter) clears when the slot starts and when it is released. The floor
+release_min keeps a slot that was handed a weak or stale tone from holding on
+indefinitely. The fields are in the LOCK and RELEASE_MIN registers (Interface
+Specification, section 6).
 
 3.6 Capture write controller
 ----------------------------
@@ -436,12 +450,13 @@ F, I, P, fe, fe5, off   24     wrapping      frequency and phase words
 q                       10     unsigned      P[23:14] plus offset
 WI, WQ                  24     Q10.14        +/-512 LSB, saturating
 wi, wq                  14     Q10.4         WI >>> 10
-a, b                    26     signed        14 x 12 bit product
+pair                    27     signed        14 x 12 bit products plus 2^14, at most 2^25
 est                     12     signed        at most 1024 in magnitude
 e                       9      signed        -224 to +223
 gi, gq                  21     signed        at most 458,528 < 2^20
 GI, GQ                  24     signed        at most 2,292,640 < 2^23
-m, ref, amp             14     Q10.4         unsigned, m at most 12,288, amp saturating
+GIs, GQs                24     signed        GI >>> step
+m, ref, amp, thr        14     Q10.4         unsigned, m at most 12,288, amp saturating
 step                    5      unsigned      step_acq to step_track
 xs                      6      signed        x >>> 4, -32 to +31
 coef                    16     Q2.14         2 cos(2 pi f), saturating
@@ -495,9 +510,10 @@ must be rescaled with PASS_WORDS.
 
 The weights are Q10.14 in 24 bits and saturate. A weight covers +/-512 LSB
 with 2^-14 LSB resolution for small steps. The 14-bit operand (Q10.4)
-multiplies a 12-bit table value into a 26-bit product. The estimate
-(a + b) / 2^15 is at most 2 x 8192 x 2047 / 2^15 = 1023.5 in magnitude,
-which rounds to 1024 and needs 12 bits signed. The slicer error of a
+multiplies a 12-bit table value into a 26-bit product. The pair holds two
+products and the rounding constant, at most 2 x 8192 x 2047 + 2^14 = 2^25
+in magnitude, so it needs 27 bits signed. The estimate pair / 2^15 is at most
+1024 in magnitude and needs 12 bits signed. The slicer error of a
 saturated 10-bit residual is -224 to +223 and is 9-bit signed. The error
 times the reference is at most 224 x 2047 = 458,528 (21 bits), and the sum
 of five at most 2,292,640 (24 bits).
@@ -506,8 +522,8 @@ of five at most 2,292,640 (24 bits).
 ---------------------
 
 The weight and phase recurrences are single-cycle. The adaptation loop runs
-WI, a, est, r, e, gi, GI and back to WI, which is 7 cycles against the limit
-of 9 set by the tracking bandwidth for drifting DC-DC harmonics. The
+WI, pair, est, r, e, gi, GI, GIs and back to WI, which is 8 cycles against the
+limit of 9 set by the tracking bandwidth for drifting DC-DC harmonics. The
 reference is delayed by four stages to meet the error of the same block. The
 symbol path is 3 cycles, which is the limit set by the downstream timing
 recovery.
@@ -525,6 +541,18 @@ step_track = 4) meet this at every step of the schedule. At step 4 mu exceeds
 the bound of 5 x 2^-11 by a factor of about 8. The factor halves with every
 further step and falls just below 1 at step 7, so step_track cannot go much
 beyond 4 to 5 unless kp and ki are changed with it.
+
+The bound was derived for an adaptation loop of 7 cycles. With the loop of 8
+cycles and the same reset values, the model's self-check passes, including
+its acquisition sweep for case R1 of the Design Review. Its figures are listed
+below, relative to the uncancelled tone.
+
+================================  ==========
+Item                              Result
+================================  ==========
+worst 64-cycle window             -2.55 dB
+worst settled residual            -36.48 dB
+================================  ==========
 
 6 Memories
 ==========
