@@ -6,7 +6,7 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set partition_aspect      3.0
-set floorplan_utilization 0.465
+set floorplan_utilization 0.50
 set core_margin           1.08
 set pin_layer_vertical    M5
 set pin_layer_horizontal  M4
