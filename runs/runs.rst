@@ -17,10 +17,14 @@ P1     nbic_port  synthesis           n/a          n/a         n/a      n/a     
 P2     nbic_port  placement           -6.3         -56         n/a      n/a       n/a    4,442        SLOTS = 1
 P3     nbic_port  placement           -118.2       -30,362     n/a      n/a       n/a    4,370        57% utilization, rounded integrator
 P4     nbic_port  placement           -95.7        -16,469     n/a      n/a       n/a    3,832        Yosys Booth multipliers
+P5     nbic_port  finish, extracted   -136.8       -11,299     +9.1     0         0      4,463        clock tree and routing of P3
+P6     nbic_port  placement           -23.8        -1,164      n/a      n/a       n/a    3,597        slot re-pipelined, 57.3%
 T1     nbic_top   placement           -202.2       -43,990     n/a      n/a       n/a    6,618        first top placement
 T2     nbic_top   placement           -121.1       -1,588      n/a      n/a       n/a    6,185        Goertzel engine pipelined
 T3     nbic_top   placement           -17.8        -66         n/a      n/a       n/a    6,137        picker, CORDIC, core registers
+T4     nbic_top   placement           -18.6        -20         n/a      n/a       n/a    6,131        I/O registers at their pins
 =====  =========  ==================  ===========  ==========  =======  ========  =====  ===========  ===========================
 
-The records are in this folder, one per decision: slots.rst (P1, P2),
-partition_timing.rst (P2 to P4), top_timing.rst (T1 to T3).
+The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
+ps slow). The records are in this folder, one per decision: slots.rst (P1,
+P2), partition_timing.rst (P2 to P6) and top_timing.rst (T1 to T4).

@@ -1,5 +1,5 @@
 ===========================================
-Runs T1 to T3: top-level setup timing
+Runs T1 to T4: top-level setup timing
 ===========================================
 
 T1 was the first placement of the top, on the partition's placed abstract,
@@ -41,7 +41,16 @@ Run    WNS (ps)     TNS (ps)    Cells        Flops
 T1     -202.2       -43,990     45,977       5,344
 T2     -121.1       -1,588      37,151       6,368
 T3     -17.8        -66         35,990       6,573
+T4     -18.6        -20         35,966       6,573
 =====  ===========  ==========  ===========  ==========
+
+T4 is the flow of revision d57c263, which places the FEC output registers
+in rows under their north-edge pins and the equalizer input registers in
+the south strip. The FEC output paths, which missed their 470 ps budget by
+up to 29 ps in T3's flow, then passed with 130 ps or more, and every clk_rx
+group met. Its three failing endpoints are the configuration input into
+``u_cfg_engine.valid_q`` (-18.6 ps) and the top bit of each engine's
+``power_full`` (-0.9 ps).
 
 T2 and T3 ran in their own build folders on the flow of the same revision;
 their figures come from those runs' place.rpt.
