@@ -43,7 +43,10 @@ nbic_top_SDC   ?= constraints/nbic_top.flow.sdc
 # Placement of the top's rx I/O registers at their pins
 nbic_top_REGISTER_PLAN := flow/floorplan/rx_registers.tcl
 
-# Stage the partition's abstract is written from
+# Stage the partition's abstract is written from. The placed one serves the
+# checks, which stop at placement. The top's clock tree and later stages
+# need PARTITION_STAGE=final: only the routed view carries the partition's
+# own clock tree, which the top's tree is balanced against.
 PARTITION_STAGE ?= place
 
 # ============================================================================
@@ -60,9 +63,9 @@ floorplan_inputs = flow/floorplan.tcl flow/floorplan/pins.tcl flow/floorplan/$(1
 pdn_inputs       = flow/pdn.tcl flow/pdn/$(1).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 place_inputs     = flow/place.tcl flow/scan_stitch.tcl $($(1)_REGISTER_PLAN) flow/settings/$(1).tcl \
                    $(FLOW_COMMON) $($(1)_SDC)
-cts_inputs       = flow/cts.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+cts_inputs       = flow/cts.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 route_inputs     = flow/route.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
-finish_inputs    = flow/finish.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+finish_inputs    = flow/finish.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 abstract_inputs  = flow/abstract.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 
 define write_hash
@@ -188,14 +191,15 @@ mutants:
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.mutants
 
 # The partition is judged on its placed database, the top on its netlist
-# with the partition's views
+# with the partition's views, written from its placed database.
 early: $(BUILD)/nbic_port/place.odb $(BUILD)/nbic_port/abstract.lef $(BUILD)/nbic_top/synth.v
 	$(SIGNOFF) run signoff/nbic_port.toml --early $(BUILD)/nbic_port/place.odb \
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_port.early
 	$(SIGNOFF) run signoff/nbic_top.toml --early $(BUILD)/nbic_top/synth.v \
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.early
 
-# Both levels to GDS, then the whole sign-off of each
+# Both levels to GDS, then the whole sign-off of each; run it with
+# PARTITION_STAGE=final so that the top is built on the routed partition
 signoff: $(BUILD)/nbic_port/final.odb $(BUILD)/nbic_port/abstract.lef $(BUILD)/nbic_top/final.odb
 	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS)
 	$(SIGNOFF) run signoff/nbic_top.toml -j $(CHECK_JOBS)

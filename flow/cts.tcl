@@ -7,13 +7,17 @@ set corners {SS FF}
 set stage_input $::env(BUILD_DIR)/place.odb
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
+source $flow_dir/clock_tree.tcl
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5 (load.tcl), where the tree is routed,
-# rather than at the platform's mixed-layer figure.
+# rather than at the platform's mixed-layer figure. Partitions and SRAMs go
+# on the builder's macro tree, which it balances against the registers by
+# the clock tree path of their views (the partition's own insertion).
 estimate_parasitics -placement
 set start [clock seconds]
 clock_tree_synthesis \
@@ -25,6 +29,21 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 puts "cts: tree [expr {[clock seconds] - $start}] s"
 
+# The tree starts at the clock mux, which placement leaves between its pin
+# and its registers, and the wire from the pin to the mux is unbuffered. On
+# clk_core that wire runs the height of the keep-out, so a root buffer goes
+# beside every clock pin.
+set core   [$block getCoreArea]
+set margin [ord::microns_to_dbu 2.0]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        set box   [$bterm getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $margin)}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $margin)}]
+        insert_clock_buffer [$bterm getNet] $clock_root_buffer clock_root_[get_name $clock] [list $x $y]
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -77,27 +96,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Insertion and skew over the registers, from the clock pin, by corner
 set report [open $build_dir/cts.rpt a]
 puts $report [format "%-16s %d" hold_buffers $hold_count]
 puts $report [format "%-16s %.2f" hold_area_pct [expr {100.0 * $hold_area / $cell_area}]]
-dict for {clock sinks} [::clock_arrival::latencies] {
-    set times [dict create]
-    dict for {pin by_corner} $sinks {
-        dict for {corner time} $by_corner {
-            dict lappend times $corner [expr {$time * 1e12}]
-        }
-    }
-    dict for {corner values} $times {
-        set low  [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        puts $report [format "%-16s %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, %d sinks" \
-            "$clock $corner" $low $mean $high [expr {$high - $low}] [llength $values]]
-    }
-}
 close $report
-puts [exec cat $build_dir/cts.rpt]
+clock_report $build_dir/cts_clock.rpt
+puts [exec cat $build_dir/cts.rpt $build_dir/cts_clock.rpt]
 report_clock_skew -setup > $build_dir/cts_skew.rpt
 report_clock_skew -hold >> $build_dir/cts_skew.rpt
 report_clock_latency >> $build_dir/cts_skew.rpt

@@ -44,6 +44,8 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_c
     -digits 1 > $build_dir/finish_hold.rpt
 report_clock_skew -setup > $build_dir/finish_skew.rpt
 report_clock_skew -hold >> $build_dir/finish_skew.rpt
+source $flow_dir/clock_tree.tcl
+clock_report $build_dir/finish_clock.rpt
 
 write_db      $build_dir/final.odb
 write_def     $build_dir/$design.def

@@ -30,6 +30,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Global route figures, judged before the long detailed route
+source $flow_dir/report.tcl
+estimate_parasitics -global_routing
+stage_report groute
+write_db $build_dir/groute.odb
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
@@ -39,7 +45,6 @@ detailed_route \
     -verbose    1
 puts "route: detailed route [expr {[clock seconds] - $start}] s"
 
-source $flow_dir/report.tcl
 estimate_parasitics -global_routing
 stage_report route
 

@@ -23,8 +23,9 @@ T1     nbic_top   placement           -202.2       -43,990     n/a      n/a     
 T2     nbic_top   placement           -121.1       -1,588      n/a      n/a       n/a    6,185        Goertzel engine pipelined
 T3     nbic_top   placement           -17.8        -66         n/a      n/a       n/a    6,137        picker, CORDIC, core registers
 T4     nbic_top   placement           -18.6        -20         n/a      n/a       n/a    6,131        I/O registers at their pins
+T5     nbic_top   clock tree          -102.5       -1,591      +5.0     0 (GR)    n/a    6,991        routed partition views
 =====  =========  ==================  ===========  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
 ps slow). The records are in this folder, one per decision: slots.rst (P1,
-P2), partition_timing.rst (P2 to P6) and top_timing.rst (T1 to T4).
+P2), partition_timing.rst (P2 to P6) and top_timing.rst (T1 to T5).

@@ -1,5 +1,5 @@
 ===========================================
-Runs T1 to T4: top-level setup timing
+Runs T1 to T5: top-level timing
 ===========================================
 
 T1 was the first placement of the top, on the partition's placed abstract,
@@ -54,3 +54,40 @@ group met. Its three failing endpoints are the configuration input into
 
 T2 and T3 ran in their own build folders on the flow of the same revision;
 their figures come from those runs' place.rpt.
+
+T5 was the first clock tree of the top, on partition views rewritten from
+the routed partition of run P5 (the placed views carried no clock tree, so
+the top could not balance against the partition's 194 ps). The top was
+placed again on those views (-28.7 ps) and then given the stock tree
+builder's trees, a BUFx12 beside every clock pin, setup repair and hold
+repair at both corners. It did not converge:
+
+=====================================  ================  ===============  ==========
+Figure                                 SS                FF               Limit
+=====================================  ================  ===============  ==========
+WNS / TNS (ps)                         -102.5 / -1,591   +95.8 / 0        met
+hold WNS (ps)                          +11.5             +5.0             met
+clk_core insertion / skew (ps)         686.5 / 148.4     427.1 / 96.0     350 / 80
+clk_rxN insertion (ps)                 486 to 548        301 to 354       595
+clk_rxN skew with partition (ps)       19 to 71          12 to 65         100
+hold buffers (share of cell area)      7,232 (7.54%)     n/a              10%
+=====================================  ================  ===============  ==========
+
+The worst setup path ends at a clock gate's enable, clocked at 509 ps while
+the clk_core registers average 623 ps: the tree builder places gated
+branches early and delays the ungated registers with buffer chains. The
+same skew gives most of the 2,806 hold endpoints, register-to-register and
+scan hops in the engines, picker and configuration logic. Another 146 ps is
+lost between the clk_core pin and its mux, which placement put at the
+keep-out's south edge. With the stock cap of 10% of instances the hold
+repair stopped at ``[ERROR RSZ-0060] Max buffer count reached``; the cap is
+counted in instances while the limit is in area, so it was raised.
+
+A global route of T5 had no overflow (638,296 um of wire, M7 at 1.2%), but
+setup was -125.1 ps and fast-corner hold -29.7 ps, so detailed routing was
+not started. No scheduled offsets were built for the SRAM clock pins; they
+came out 4 to 74 ps ahead of their drivers at SS as the tree left them.
+
+Next fix: a hand-built clk_core trunk with the gated branches balanced, the
+clk_core mux fixed beside its pin before placement, and the SRAM clock pins
+hung at scheduled offsets from one committed list.

@@ -57,6 +57,7 @@ set clock_cluster_size     24
 set clock_cluster_diameter 20
 set hold_margin            10
 set hold_buffer_pct        8
+set memory_clock_pins      {}
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -70,7 +70,26 @@ set clock_buffers          {BUFx12_ASAP7_75t_L}
 set clock_cluster_size     24
 set clock_cluster_diameter 20
 set hold_margin            10
-set hold_buffer_pct        10
+# The resizer caps hold buffers as a share of instances, while the limit is
+# 10% of cell area. A BUFx2 has about 0.43 of the top's mean cell area, so
+# the cap is set to 23%.
+set hold_buffer_pct        23
+
+# SRAM clock pins, reported against the registers that drive them
+set memory_clock_pins {
+    fakeregfile_128x64  {wclk rclk}
+    fakeram_256x64      {clk}
+    fakeram7_256x32     {clk}
+}
+
+# clk_rx insertion inside the routed partition (min, mean, max in ps by
+# corner, from its finish stage), for the clock figures. The tree builder
+# takes it from the view's clock tree path.
+set partition_clock_pin clk_rx
+set partition_insertion {
+    SS  {186 194 202}
+    FF  {110 116 122}
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan check
