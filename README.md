@@ -35,7 +35,7 @@ typical only.
 | Top setup | met (trial: -47 ps) | -18.6 ps placed | T4, d57c263 |
 | Hold, SS and FF | met | partition +25.4 / +9.1 ps routed (earlier netlist); top not run | P5, d57c263 |
 | clk_rx insertion, skew | 595 ps, 100 ps | partition alone 194 ps, 16 ps routed (earlier netlist) | P5, d57c263 |
-| clk_core insertion, skew | 350 ps, 80 ps | no clock tree at the top yet | |
+| clk_core insertion, skew | 350 ps, 80 ps | 686 ps, 148 ps (first tree, not converged) | T5, 4ec4f27 |
 | Hold buffers | 8% partition, 10% top | partition 0.34% of cell area (earlier netlist) | P5, d57c263 |
 | SLVT share | at most 28% | partition 7.4% placed, top 3.0% placed | P6; T4 |
 | Plain channels | at most 10 um | 7.05 um | T4 floorplan |
@@ -85,8 +85,11 @@ signed off.
 - The partition's re-pipelined netlist (P6) has not yet been through the
   clock tree and routing; P5's tree, hold and routing figures are for the
   earlier netlist.
-- The top's clock tree, routing and GDS, the power grid analysis, and every
-  whole sign-off run are still to be made, as are the scan shift
+- The top's first clock tree (T5) did not converge: clk_core misses its
+  insertion and skew limits and setup misses by 102 ps
+  (runs/top_timing.rst has the cause and the next fix). The top's routing
+  and GDS, the power grid analysis, and every whole sign-off run are still
+  to be made, as are the scan shift
   simulation, the four-state reset simulation, flat timing and the
   project's own target scripts.
 - The top bench catches 25 of 30 mutants drawn over all modules, one short
