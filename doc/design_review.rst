@@ -122,15 +122,18 @@ still open.
 |       | new arm. The sweep reads a buffer that is    |          | sequence bit.                        |                        |                            |
 |       | being rewritten.                             |          |                                      |                        |                            |
 +-------+----------------------------------------------+----------+--------------------------------------+------------------------+----------------------------+
-| R13   | A tone of 96 LSB or more can exceed the      | medium   | None built. Proposed: use e = r for  | none. R1 is tested at  | open                       |
-|       | uncancelled tone for the first 1 to 4        |          | the weight update while step =       | 16 to 64 LSB in the    |                            |
-|       | windows of 64 cycles after its slot starts,  |          | step_acq and ref >= 1536 (96 LSB).   | model self-check and   |                            |
-|       | whatever the loop settings. The tone is      |          |                                      | at 60 to 100 LSB in    |                            |
-|       | larger than the slicer's decision distance,  |          |                                      | nbic_port_tb acquire.  |                            |
-|       | and the LMS gain at zero weights collapses.  |          |                                      |                        |                            |
-|       | Relative to small signals the gain is 0.90   |          |                                      |                        |                            |
-|       | at 96 LSB, 0.05 at 128 to 144 LSB and 0.32   |          |                                      |                        |                            |
-|       | at 256 LSB (reference model).                |          |                                      |                        |                            |
+| R13   | A tone of 96 LSB or more can exceed the      | medium   | A slot offered 1280 (80 LSB) or more | nbic_port_tb           | fix built, model           |
+|       | uncancelled tone for the first 1 to 4        |          | subtracts half the decision in its   | acquire_large, model   | self-check passes,         |
+|       | windows of 64 cycles after its slot starts,  |          | error for its first lock interval.   | self-check at 96 to    | nbic_port_tb acquire_large |
+|       | whatever the loop settings. The tone is      |          | Every slot skips its first nine      | 511 LSB                | being added                |
+|       | larger than the slicer's decision distance,  |          | weight updates. The proposed e = r   |                        |                            |
+|       | and the LMS gain at zero weights collapses.  |          | was not built, because its data      |                        |                            |
+|       | Relative to small signals the gain is 0.90   |          | power fails tones below 96 LSB that  |                        |                            |
+|       | at 96 LSB, 0.05 at 128 to 144 LSB and 0.32   |          | the picker can offer above 96 LSB    |                        |                            |
+|       | at 256 LSB (reference model). The products   |          | (greylock-nbic Specification,        |                        |                            |
+|       | formed before the start also move the        |          | section 3.2).                        |                        |                            |
+|       | weights for nine cycles, which fails tones   |          |                                      |                        |                            |
+|       | from 64 LSB.                                 |          |                                      |                        |                            |
 +-------+----------------------------------------------+----------+--------------------------------------+------------------------+----------------------------+
 | R14   | Two core-side faults cannot be seen at the   | low      | None. Both behaviours are covered by | design and review      | open                       |
 |       | pins by the top testbench: the sweep leaving |          | design and review only.              |                        |                            |

@@ -131,8 +131,8 @@ slot is active (all wrap 24 unless stated).
     GI(t+1)    = gi0(t) + ... + gi4(t)
     GQ(t+1)    = gq0(t) + ... + gq4(t)
     GIs(t+1)   = GI(t) >>> step(t)   GQs(t+1) = GQ(t) >>> step(t)
-    WI(t+1)    = sat24(WI(t) + GIs(t))
-    WQ(t+1)    = sat24(WQ(t) + GQs(t))
+    WI(t+1)    = sat24(WI(t) + GIs(t))                      WI(t) while hold(t) = 1
+    WQ(t+1)    = sat24(WQ(t) + GQs(t))                      WQ(t) while hold(t) = 1
 
 The operands are wi = WI >>> 10 and wq = WQ >>> 10. The estimate of a tone
 A cos(theta + phi) is wi cos + wq sin, which gives wi = A cos(phi) and
@@ -149,8 +149,9 @@ are its sign bit.
 
 The pair register holds the two products of a lane and the rounding constant
 as two carry-save rows, and est adds them. Only the sum of the rows is
-specified. The e register holds the slicer error as radix-4 Booth digits,
-which represent exactly the values of e in section 3.4.
+specified. Each slot has its own e register (section 3.4), which holds the
+error as radix-4 Booth digits. The five digits represent exactly the values
+of e.
 
 The pipeline registers (q, c, s, pair, est, cref, sref, gi, gq, GI, GQ, GIs
 and GQs) run in every cycle whether the slot is active or not. While the slot
@@ -165,14 +166,48 @@ the offered amplitude. I, WI, WQ, fe, fe5, off and the lock detector state go
 to 0. Because fe and fe5 start at 0, P does not advance by the frequency for
 three cycles, and the estimate reaches the handed phase at block start+7
 (eq_sym in cycle start+7, where start is the cycle in which the OFFER
-executes). GI, GQ, GIs and GQs are not cleared, so the first weight updates
-use the products that the pipeline formed before the start.
+executes). GI, GQ, GIs and GQs are not cleared. The hold flag is set on the
+start edge and clears on the edge that ends the active cycle in which the
+interval counter (section 3.5) is 8. The weights therefore skip their first
+nine updates, until the first product of the new reference and the slot's own
+error reaches GIs. The products of the previous reference, which carry no
+information about the tone, would otherwise move the weights in an arbitrary
+direction before the first useful update.
 
 Weights always start at 0, because the offered phase is known only to within a
 full turn by the time the slot starts, and a weight at a wrong phase would
 double the tone. A release (lock detector or SLOT_RELEASE write) clears active
 and every slot state register named above on the same edge. When a start and
 a release fall on the same edge, the start wins.
+
+A tone larger than the slicer's decision distance of 96 LSB moves the
+residual across decision boundaries. The mean slicer error then no longer
+follows the tone, and for tone values between 96 and 144 LSB it has the
+opposite sign. A slot
+whose offered amplitude is at least 1280 (80 LSB) therefore starts in
+large-tone acquisition, marked by its half flag. While half is 1, the slot's
+error subtracts half the decision (section 3.4). Its mean keeps the sign of
+the residual tone at every amplitude, and it carries a quarter of the data
+power that the residual alone would carry. The flags are listed below.
+
+=====  ==============================  ====================================================
+Flag   Set on the start edge           Cleared
+=====  ==============================  ====================================================
+hold   always                          after the active cycle with interval counter 8
+half   when ref >= 1280                at the end of the first lock interval
+=====  ==============================  ====================================================
+
+Both flags also clear at a release and in reset. Because half is a register
+of its own, a later write to STEP or LOCK cannot set it again. At the end of
+the first interval m_prev is 0, so the slot is never settled there, and the
+first step increment is judged on weights adapted with the full decision.
+
+The offered amplitude of a tone scatters by up to about 30 LSB with the data
+and drops by up to 10% for a tone a quarter bin off the grid. The threshold
+of 1280 lies between the tones of 104 LSB and more, which the full decision
+can fail to acquire, and the tones of about 56 LSB and less, which the data
+power in the half decision can disturb. A configuration offer (CFG_AMPPH) must therefore
+carry the tone's amplitude to within the same spread.
 
 3.3 Sine table
 --------------
@@ -204,7 +239,8 @@ r, and the slots keep running and adapting on the error of r.
 ::
 
     rk(t+1) = sat10(xk(t) - sum over slots of estk(t))     bypass: rk(t+1) = xk(t)
-    ek(t+1) = rk(t) - d(rk(t))
+    ek(t+1) = rk(t) - d(rk(t))                              slot's half(t) = 0
+    ek(t+1) = rk(t) - (d(rk(t)) >>> 1)                      slot's half(t) = 1
 
 The slicer decision d(r) is -288 for r < -192, -96 for r < 0, +96 for r < 192
 and +288 otherwise. fec_sym is the register r. Neither r nor e has a reset,
@@ -452,9 +488,9 @@ WI, WQ                  24     Q10.14        +/-512 LSB, saturating
 wi, wq                  14     Q10.4         WI >>> 10
 pair                    27     signed        14 x 12 bit products plus 2^14, at most 2^25
 est                     12     signed        at most 1024 in magnitude
-e                       9      signed        -224 to +223
-gi, gq                  21     signed        at most 458,528 < 2^20
-GI, GQ                  24     signed        at most 2,292,640 < 2^23
+e                       10     signed        -368 to +367
+gi, gq                  21     signed        at most 753,296 < 2^20
+GI, GQ                  24     signed        at most 3,766,480 < 2^23
 GIs, GQs                24     signed        GI >>> step
 m, ref, amp, thr        14     Q10.4         unsigned, m at most 12,288, amp saturating
 step                    5      unsigned      step_acq to step_track
@@ -513,10 +549,11 @@ with 2^-14 LSB resolution for small steps. The 14-bit operand (Q10.4)
 multiplies a 12-bit table value into a 26-bit product. The pair holds two
 products and the rounding constant, at most 2 x 8192 x 2047 + 2^14 = 2^25
 in magnitude, so it needs 27 bits signed. The estimate pair / 2^15 is at most
-1024 in magnitude and needs 12 bits signed. The slicer error of a
-saturated 10-bit residual is -224 to +223 and is 9-bit signed. The error
-times the reference is at most 224 x 2047 = 458,528 (21 bits), and the sum
-of five at most 2,292,640 (24 bits).
+1024 in magnitude and needs 12 bits signed. For a saturated 10-bit residual
+the error is -224 to +223 with the full decision and -368 to +367 with half
+the decision, so e is 10-bit signed and uses all five Booth digits. The error
+times the reference is at most 368 x 2047 = 753,296 (21 bits), and the sum of
+five at most 3,766,480 (24 bits).
 
 5.4 Loops and latency
 ---------------------
@@ -544,15 +581,16 @@ beyond 4 to 5 unless kp and ki are changed with it.
 
 The bound was derived for an adaptation loop of 7 cycles. With the loop of 8
 cycles and the same reset values, the model's self-check passes, including
-its acquisition sweep for case R1 of the Design Review. Its figures are listed
-below, relative to the uncancelled tone.
+its acquisition sweeps for cases R1 and R13 of the Design Review. Its figures
+are listed below, relative to the uncancelled tone.
 
-================================  ==========
-Item                              Result
-================================  ==========
-worst 64-cycle window             -2.55 dB
-worst settled residual            -36.48 dB
-================================  ==========
+==================================================  ==========
+Item                                                Result
+==================================================  ==========
+worst 64-cycle window, tones of 16 to 64 LSB        -4.62 dB
+worst settled residual, tones of 16 to 64 LSB       -35.78 dB
+worst 64-cycle window, tones of 96 to 511 LSB       -1.30 dB
+==================================================  ==========
 
 6 Memories
 ==========

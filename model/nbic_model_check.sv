@@ -543,6 +543,45 @@ module nbic_model_check;
         $display("acquire    worst window %5.2f dB, worst settled residual %6.2f dB", worst, settled);
     endtask
 
+    // Tones above the slicer's decision distance, up to the full symbol
+    // range, handed a quarter bin off and at a wrong phase
+    task automatic check_acquire_large();
+        int          tone_bins [3] = '{6, 128, 250};
+        real         amplitudes [7] = '{96.0, 128.0, 160.0, 192.0, 256.0, 384.0, 511.0};
+        longint      offsets [2] = '{6553, -6553};
+        real         phases [3] = '{0.25, 0.5, 0.75};
+        line_signal  source;
+        run_result_t result;
+        logic [23:0] f_bin;
+        logic [13:0] amp;
+        real         worst;
+        int          failed;
+        int          count;
+        bit          pass;
+
+        worst  = -200.0;
+        failed = 0;
+        count  = 0;
+        foreach (amplitudes[j]) foreach (tone_bins[i]) foreach (offsets[o]) foreach (phases[p]) begin
+            f_bin  = bin_frequency(GRID_BASE_RESET, GRID_STEP_RESET, tone_bins[i]);
+            source = new(longint'(f_bin) + offsets[o], amplitudes[j], random_turns(), 1'b1);
+            amp    = picked_amplitude(source, f_bin);
+            source = new(source.f, source.amplitude, source.phase, 1'b1);
+            result = run_slot(source, f_bin, amp, phases[p], 16384);
+            pass   = result.worst_db <= 0.0 && result.active && result.final_step == int'(STEP_RESET[12:8]);
+            if (!pass) begin
+                failed++;
+                $display("large      bin %3d  A %3.0f LSB  offset %6d  phase %4.2f  amp %5d  worst %6.2f dB  step %0d  FAIL",
+                         tone_bins[i], amplitudes[j], offsets[o], phases[p], amp, result.worst_db, result.final_step);
+            end
+            if (result.worst_db > worst)
+                worst = result.worst_db;
+            count++;
+        end
+        $display("large      A 96 to 511 LSB, %0d tones: worst window %5.2f dB, failed %0d", count, worst, failed);
+        expect_true(failed == 0, "acquisition of a tone of 96 LSB or more");
+    endtask
+
     // ========================================================================
     // Run
     // ========================================================================
@@ -555,6 +594,7 @@ module nbic_model_check;
         check_capture();
         check_on_grid();
         check_acquire();
+        check_acquire_large();
         if (failures == 0)
             $display("MODEL PASS");
         else

@@ -313,8 +313,10 @@ package nbic_model_pkg;
     // Port partition
     // ========================================================================
 
-    localparam int REFERENCE_STAGES = 4;
-    localparam int INTERVAL_W       = 21;
+    localparam int REFERENCE_STAGES  = 4;
+    localparam int INTERVAL_W        = 21;
+    localparam int HALF_DECISION_REF = 1280;
+    localparam int WEIGHT_HOLD       = 9;
 
     typedef struct {
         bit     active;
@@ -348,12 +350,14 @@ package nbic_model_pkg;
         longint m_prev;
         longint low_count;
         longint interval_count;
+        bit     half_decision;
+        bit     weight_hold;
     } slot_t;
 
     typedef struct {
         slot_t          slot [SLOTS];
         longint         r    [LANES];
-        longint         e    [LANES];
+        longint         e    [SLOTS][LANES];
 
         bit             capturing;
         longint         capture_count;
@@ -400,7 +404,8 @@ package nbic_model_pkg;
         function void reset();
             for (int k = 0; k < LANES; k++) begin
                 now.r[k] = 0;
-                now.e[k] = 0;
+                for (int s = 0; s < SLOTS; s++)
+                    now.e[s][k] = 0;
             end
             now = reset_state(now);
             pending = 1'b0;
@@ -471,6 +476,8 @@ package nbic_model_pkg;
             slot.m_prev         = 0;
             slot.low_count      = 0;
             slot.interval_count = 0;
+            slot.half_decision  = 1'b0;
+            slot.weight_hold    = 1'b0;
             return slot;
         endfunction
 
@@ -654,15 +661,16 @@ package nbic_model_pkg;
             freq  = pending_wdata[4] ? now.cfg_freq  : now.pick_freq;
             ampph = pending_wdata[4] ? now.cfg_ampph : now.pick_ampph;
             for (int i = 0; i < SLOTS; i++) begin
-                next.slot[i] = update_slot(now.slot[i], releasing[i]);
+                next.slot[i] = update_slot(now.slot[i], now.e[i], releasing[i]);
                 if (starting[i])
                     next.slot[i] = started(next.slot[i], freq, ampph);
             end
 
-            // subtract and slice
+            // subtract and slice, one error per slot
             for (int k = 0; k < LANES; k++) begin
                 next.r[k] = residual(lane(eq_sym, k), k);
-                next.e[k] = now.r[k] - slice(now.r[k]);
+                for (int i = 0; i < SLOTS; i++)
+                    next.e[i][k] = slot_error(now.r[k], now.slot[i].half_decision);
             end
 
             // capture writes
@@ -705,7 +713,7 @@ package nbic_model_pkg;
         // Tone slot recurrences
         // --------------------------------------------------------------------
 
-        local function slot_t update_slot(slot_t old, bit releasing);
+        local function slot_t update_slot(slot_t old, longint e [LANES], bit releasing);
             slot_t  slot;
             longint wi;
             longint wq;
@@ -733,8 +741,8 @@ package nbic_model_pkg;
                     slot.cref[stage][k] = old.cref[stage-1][k];
                     slot.sref[stage][k] = old.sref[stage-1][k];
                 end
-                slot.gi[k] = now.e[k] * old.cref[REFERENCE_STAGES-1][k];
-                slot.gq[k] = now.e[k] * old.sref[REFERENCE_STAGES-1][k];
+                slot.gi[k] = e[k] * old.cref[REFERENCE_STAGES-1][k];
+                slot.gq[k] = e[k] * old.sref[REFERENCE_STAGES-1][k];
             end
             slot.GI = 0;
             slot.GQ = 0;
@@ -759,9 +767,14 @@ package nbic_model_pkg;
             slot.P = wrap_unsigned(old.P + old.fe5 - shift_right(old.WQ, kp()), PHASE_W);
             slot.I = wrap(old.I - shift_right(old.WQ + ((longint'(1) << ki()) >>> 1), ki()), PHASE_W);
 
-            // LMS weights
-            slot.WI = saturate(old.WI + old.GIs, WEIGHT_W);
-            slot.WQ = saturate(old.WQ + old.GQs, WEIGHT_W);
+            // LMS weights, held while the products of the old reference
+            // and error drain from the gradient pipeline
+            if (!old.weight_hold) begin
+                slot.WI = saturate(old.WI + old.GIs, WEIGHT_W);
+                slot.WQ = saturate(old.WQ + old.GQs, WEIGHT_W);
+            end
+            if (old.interval_count == longint'(WEIGHT_HOLD) - 1)
+                slot.weight_hold = 1'b0;
 
             // lock detector, m from the registered magnitudes
             slot.mi = magnitude(wi);
@@ -770,6 +783,7 @@ package nbic_model_pkg;
             slot.m = m > 16383 ? 16383 : m;
             slot.interval_count = wrap_unsigned(old.interval_count + 1, INTERVAL_W);
             if (interval_end(old)) begin
+                slot.half_decision = 1'b0;
                 if (settled(old) && old.step < longint'(step_track()))
                     slot.step = old.step + 1;
                 if (old.m < old.thr)
@@ -783,12 +797,14 @@ package nbic_model_pkg;
 
         // Start values win over a release on the same edge.
         local function slot_t started(slot_t slot, logic [23:0] freq, logic [31:0] ampph);
-            slot         = cleared(slot);
-            slot.active  = 1'b1;
-            slot.F       = longint'(freq);
-            slot.P       = longint'(ampph[31:16]) << 8;
-            slot.step    = longint'(step_acq());
-            slot.amp_ref = longint'(ampph[13:0]);
+            slot               = cleared(slot);
+            slot.active        = 1'b1;
+            slot.F             = longint'(freq);
+            slot.P             = longint'(ampph[31:16]) << 8;
+            slot.step          = longint'(step_acq());
+            slot.amp_ref       = longint'(ampph[13:0]);
+            slot.half_decision = slot.amp_ref >= longint'(HALF_DECISION_REF);
+            slot.weight_hold   = 1'b1;
             return slot;
         endfunction
 
@@ -814,6 +830,15 @@ package nbic_model_pkg;
             if (r < longint'(SLICE_EDGE))
                 return longint'(SLICE_INNER);
             return longint'(SLICE_OUTER);
+        endfunction
+
+        // A large tone spends its first lock interval on half the decision.
+        // The full decision would reverse the error of a tone between 96 and
+        // 144 LSB, and the residual alone would leave the data in the update.
+        static function longint slot_error(longint r, bit half_decision);
+            if (half_decision)
+                return r - shift_right(slice(r), 1);
+            return r - slice(r);
         endfunction
 
         local function logic [BUS_W-1:0] residual_word();
@@ -846,7 +871,7 @@ package nbic_model_pkg;
         function logic        [13:0] slot_m(int s);       return 14'(now.slot[s].m);        endfunction
         function logic        [13:0] slot_ref(int s);     return 14'(now.slot[s].amp_ref);  endfunction
         function logic signed [11:0] slot_est(int s, int k);  return 12'(now.slot[s].est[k]);  endfunction
-        function logic signed  [8:0] error(int k);        return 9'(now.e[k]);              endfunction
+        function logic signed  [9:0] error(int s, int k); return 10'(now.e[s][k]);          endfunction
 
     endclass
 

@@ -23,10 +23,17 @@ module nbic_lock_detector
     output logic        [4:0]                 step,
     output logic        [AMP_W-1:0]           magnitude,
     output logic        [AMP_W-1:0]           reference,
+    output logic                              half_decision,
+    output logic                              weight_hold,
     output logic                              self_release
 );
 
     localparam int COUNT_W = 21;
+
+    // An offered amplitude of 80 LSB or more starts a large-tone acquisition.
+    // The value lies between the tones that need the half decision and the
+    // tones whose acquisition its data power would disturb.
+    localparam logic [AMP_W-1:0] HALF_DECISION_REF = AMP_W'(1280);
 
     logic [AMP_W-1:0]    abs_i;
     logic [AMP_W-1:0]    abs_q;
@@ -132,6 +139,32 @@ module nbic_lock_detector
                 end
                 low_count      <= below ? low_count + 1'b1 : 4'd0;
                 magnitude_prev <= magnitude;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Acquisition flags
+    // ------------------------------------------------------------------------
+    // The weights hold for the first nine active cycles, until the products
+    // of the new reference reach the update. The hold only ever ends at
+    // count 8, so the low count bits are enough.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            half_decision <= 1'b0;
+            weight_hold   <= 1'b0;
+        end else if (start) begin
+            half_decision <= start_amp >= HALF_DECISION_REF;
+            weight_hold   <= 1'b1;
+        end else if (clear) begin
+            half_decision <= 1'b0;
+            weight_hold   <= 1'b0;
+        end else if (active) begin
+            if (interval_end) begin
+                half_decision <= 1'b0;
+            end
+            if (interval_count[3:0] == 4'd8) begin
+                weight_hold <= 1'b0;
             end
         end
     end

@@ -45,7 +45,7 @@ module nbic_port
     logic                                   capturing;
     logic                                   bypass;
     logic [LANES-1:0][SYM_W-1:0]            residual;
-    logic [LANES-1:0][ERROR_DIGITS-1:0][2:0] error_digits;
+    logic [SLOTS-1:0][LANES-1:0][ERROR_DIGITS-1:0][2:0] error_digits;
     logic [SLOTS-1:0][LANES-1:0][EST_W-1:0] estimate;
 
     logic [SLOTS-1:0]                       slot_start;
@@ -59,6 +59,7 @@ module nbic_port
     logic [SLOTS-1:0][AMP_W-1:0]            slot_magnitude;
     logic [SLOTS-1:0][AMP_W-1:0]            slot_reference;
     logic [SLOTS-1:0][PHASE_W-1:0]          slot_phase;
+    logic [SLOTS-1:0]                       slot_half_decision;
 
     logic [PHASE_W-1:0]                     start_freq;
     logic [15:0]                            start_phase;
@@ -150,7 +151,7 @@ module nbic_port
             .release_shift (release_shift),
             .release_count (release_count),
             .release_min   (release_min),
-            .error_digits  (error_digits),
+            .error_digits  (error_digits[s]),
             .estimate      (estimate[s]),
             .active        (slot_active[s]),
             .self_release  (slot_self_release[s]),
@@ -160,7 +161,8 @@ module nbic_port
             .operand_i     (slot_operand_i[s]),
             .operand_q     (slot_operand_q[s]),
             .magnitude     (slot_magnitude[s]),
-            .reference     (slot_reference[s])
+            .reference     (slot_reference[s]),
+            .half_decision (slot_half_decision[s])
         );
     end
 
@@ -168,12 +170,13 @@ module nbic_port
     // Subtract and slice
     // ------------------------------------------------------------------------
     nbic_subtract_slice u_subtract (
-        .clk          (clk_rx),
-        .bypass       (bypass),
-        .symbol       (eq_sym),
-        .estimate     (estimate),
-        .residual     (residual),
-        .error_digits (error_digits)
+        .clk           (clk_rx),
+        .bypass        (bypass),
+        .symbol        (eq_sym),
+        .estimate      (estimate),
+        .half_decision (slot_half_decision),
+        .residual      (residual),
+        .error_digits  (error_digits)
     );
 
     // ------------------------------------------------------------------------

@@ -5,12 +5,13 @@
 module nbic_subtract_slice
     import nbic_pkg::*;
 (
-    input  logic                                          clk,
-    input  logic                                          bypass,
-    input  logic [LANES-1:0][SYM_W-1:0]                   symbol,
-    input  logic [SLOTS-1:0][LANES-1:0][EST_W-1:0]        estimate,
-    output logic [LANES-1:0][SYM_W-1:0]                   residual,
-    output logic [LANES-1:0][(ERROR_W+1)/2-1:0][2:0]      error_digits
+    input  logic                                                 clk,
+    input  logic                                                 bypass,
+    input  logic [LANES-1:0][SYM_W-1:0]                          symbol,
+    input  logic [SLOTS-1:0][LANES-1:0][EST_W-1:0]               estimate,
+    input  logic [SLOTS-1:0]                                     half_decision,
+    output logic [LANES-1:0][SYM_W-1:0]                          residual,
+    output logic [SLOTS-1:0][LANES-1:0][(ERROR_W+1)/2-1:0][2:0]  error_digits
 );
 
     localparam int DIFF_W       = EST_W + 2;
@@ -26,8 +27,9 @@ module nbic_subtract_slice
     logic        [LANES-1:0][EST_W-1:0]   slot_estimate;
     logic        [DIFF_W-1:0]             difference  [LANES];
     logic        [SLICE_W-1:0]            decision    [LANES];
-    logic        [SLICE_W-1:0]            slice_error [LANES];
-    logic        [ERROR_W+1:0]            error_bits  [LANES];
+    logic        [2*ERROR_DIGITS-1:0]     slot_decision;
+    logic        [2*ERROR_DIGITS-1:0]     slice_error;
+    logic        [2*ERROR_DIGITS:0]       error_bits  [SLOTS][LANES];
 
     // ------------------------------------------------------------------------
     // Subtract
@@ -76,17 +78,33 @@ module nbic_subtract_slice
             end else begin
                 decision[k] = SLICE_W'(SLICE_OUTER);
             end
-            slice_error[k] = SLICE_W'($signed(residual[k])) - decision[k];
-            error_bits[k]  = {slice_error[k][ERROR_W-1], slice_error[k][ERROR_W-1:0], 1'b0};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Error
+    // ------------------------------------------------------------------------
+    // A slot in large-tone acquisition subtracts half the decision. The
+    // select sits on the decision constant and not on the residual. The error
+    // then spans -368 to +367 and needs all five Booth digits.
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int k = 0; k < LANES; k++) begin
+                slot_decision    = half_decision[s] ? decision[k][2*ERROR_DIGITS:1] : decision[k][2*ERROR_DIGITS-1:0];
+                slice_error      = (2*ERROR_DIGITS)'($signed(residual[k])) - slot_decision;
+                error_bits[s][k] = {slice_error, 1'b0};
+            end
         end
     end
 
     // The error is registered as radix-4 Booth digits {negate, two, one},
     // which takes the digit decode off the gradient products.
     always_ff @(posedge clk) begin
-        for (int k = 0; k < LANES; k++) begin
-            for (int i = 0; i < ERROR_DIGITS; i++) begin
-                error_digits[k][i] <= booth_digit(error_bits[k][2*i +: 3]);
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int k = 0; k < LANES; k++) begin
+                for (int i = 0; i < ERROR_DIGITS; i++) begin
+                    error_digits[s][k][i] <= booth_digit(error_bits[s][k][2*i +: 3]);
+                end
             end
         end
     end

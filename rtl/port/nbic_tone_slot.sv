@@ -31,7 +31,8 @@ module nbic_tone_slot
     output logic        [OPERAND_W-1:0]       operand_i,
     output logic        [OPERAND_W-1:0]       operand_q,
     output logic        [AMP_W-1:0]           magnitude,
-    output logic        [AMP_W-1:0]           reference
+    output logic        [AMP_W-1:0]           reference,
+    output logic                              half_decision
 );
 
     localparam int PRODUCT_W    = OPERAND_W + TRIG_W;
@@ -70,6 +71,7 @@ module nbic_tone_slot
     logic signed [WEIGHT_W-1:0]             weight_q;
     logic signed [WEIGHT_W:0]               update_i;
     logic signed [WEIGHT_W:0]               update_q;
+    logic                                   weight_hold;
 
     assign clear     = release_write || self_release;
     assign operand_i = weight_i[WEIGHT_W-1 -: OPERAND_W];
@@ -125,6 +127,8 @@ module nbic_tone_slot
         .step          (step),
         .magnitude     (magnitude),
         .reference     (reference),
+        .half_decision (half_decision),
+        .weight_hold   (weight_hold),
         .self_release  (self_release)
     );
 
@@ -329,7 +333,7 @@ module nbic_tone_slot
         end else if (start || clear) begin
             weight_i <= '0;
             weight_q <= '0;
-        end else if (active) begin
+        end else if (active && !weight_hold) begin
             weight_i <= saturate(update_i);
             weight_q <= saturate(update_q);
         end
