@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl    Placed design against floorplan and scan targets
+# check_floorplan.tcl    Placed or routed design against floorplan and scan targets
 # ============================================================================
 
 set level     $::env(LEVEL)
@@ -10,7 +10,12 @@ if {[info exists ::env(SETTINGS)]} {
     set settings $::env(SETTINGS)
 }
 source $settings
-read_db $build_dir/place.odb
+
+set stage place
+if {[info exists ::env(STAGE)]} {
+    set stage $::env(STAGE)
+}
+read_db $build_dir/$stage.odb
 
 set block    [ord::get_db_block]
 set tech     [ord::get_db_tech]
@@ -63,12 +68,14 @@ if {$high_pins > 0} {
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
+# Fill and decap cells of the finished design are left out, so that the
+# figure stays the one of placement.
 if {[info exists utilization_target]} {
     set core [$block getCoreArea]
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
