@@ -42,6 +42,7 @@
       "+test=track +seed=2",
       "+test=acquire +seed=1",
       "+test=acquire +seed=2",
+      "+test=acquire_large +seed=1",
       "+test=lock +seed=1",
       "+test=capture +seed=1",
       "+test=access +seed=1",

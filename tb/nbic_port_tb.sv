@@ -143,6 +143,30 @@ module nbic_port_tb;
     int     window_index;
     real    worst_ratio;
     real    worst_settled;
+    longint power_from;
+    longint windows_over;
+    longint window_first_over;
+    longint window_last_over;
+
+    // lock detector rebuilt from the weights
+    localparam int HISTORY = 256;
+
+    longint spec_mi       [SLOTS];
+    longint spec_mq       [SLOTS];
+    longint spec_m        [SLOTS];
+    longint spec_thr      [SLOTS];
+    longint spec_ref      [SLOTS];
+    longint spec_wi       [SLOTS];
+    longint spec_wq       [SLOTS];
+    longint spec_thr_next [SLOTS];
+    bit     spec_starting [SLOTS];
+    longint m_history     [SLOTS][HISTORY];
+    longint thr_history   [SLOTS][HISTORY];
+    logic [31:0] spec_lock;
+    logic [13:0] spec_release_min;
+    logic [31:0] spec_stage_ampph [2];
+    longint amp_reads;
+    longint amp_reads_timed;
 
     // bench checks on the symbol path
     bit     expect_passthrough;
@@ -250,7 +274,11 @@ module nbic_port_tb;
         power_settled = 1'b0;
         settled_limit = limit;
         power_judged  = judged;
-        power_on      = 1'b1;
+        power_from        = cycle_count;
+        windows_over      = 0;
+        window_first_over = 0;
+        window_last_over  = 0;
+        power_on          = 1'b1;
     endtask
 
     task automatic power_update();
@@ -259,12 +287,18 @@ module nbic_port_tb;
         int     residual;
         real    ratio;
 
+        if (cycle_count <= power_from)
+            return;
+
+        // Reference is the residual with no slot, the clipped input less the
+        // data, which equals the tone wherever the input does not clip.
         residual_power = 0;
         tone_power     = 0;
         for (int k = 0; k < LANES; k++) begin
             residual        = lane_of(fec_sym, k) - data_sent[k];
             residual_power += residual * residual;
-            tone_power     += tone_sent[k] * tone_sent[k];
+            residual        = lane_of(eq_previous, k) - data_sent[k];
+            tone_power     += residual * residual;
         end
         residual_sum += residual_power - residual_window[window_index];
         tone_sum     += tone_power - tone_window[window_index];
@@ -279,6 +313,12 @@ module nbic_port_tb;
         ratio = real'(residual_sum) / real'(tone_sum);
         if (ratio > worst_ratio)
             worst_ratio = ratio;
+        if (residual_sum > tone_sum) begin
+            if (windows_over == 0)
+                window_first_over = cycle_count;
+            window_last_over = cycle_count;
+            windows_over++;
+        end
         if (power_judged && residual_sum > tone_sum)
             fail($sformatf("residual power %0d above the uncancelled tone %0d over %0d cycles",
                            residual_sum, tone_sum, WINDOW));
@@ -293,6 +333,100 @@ module nbic_port_tb;
 
     function automatic real decibel(real ratio);
         return ratio > 0.0 ? 10.0 * $log10(ratio) : -99.0;
+    endfunction
+
+    // ========================================================================
+    // Lock detector timing
+    // ========================================================================
+
+    // The magnitudes, m and the release threshold are rebuilt here from the
+    // weights with the cycle timing of the spec, so that a shifted register
+    // stage shows even where the model moves with the RTL.
+    function automatic longint larger(longint a, longint b);
+        return a > b ? a : b;
+    endfunction
+
+    function automatic longint smaller(longint a, longint b);
+        return a < b ? a : b;
+    endfunction
+
+    task automatic spec_clear();
+        for (int s = 0; s < SLOTS; s++) begin
+            spec_mi[s]  = 0;
+            spec_mq[s]  = 0;
+            spec_m[s]   = 0;
+            spec_thr[s] = 0;
+            spec_ref[s] = 0;
+        end
+        spec_lock           = LOCK_RESET;
+        spec_release_min    = RELEASE_MIN_RESET;
+        spec_stage_ampph[0] = '0;
+        spec_stage_ampph[1] = '0;
+    endtask
+
+    // Values of the cycle that the coming edge ends
+    task automatic spec_before(input bit execute);
+        for (int s = 0; s < SLOTS; s++) begin
+            m_history[s][cycle_count % HISTORY]   = spec_m[s];
+            thr_history[s][cycle_count % HISTORY] = spec_thr[s];
+            spec_wi[s]       = longint'(model.slot_WI(s)) >>> 10;
+            spec_wq[s]       = longint'(model.slot_WQ(s)) >>> 10;
+            spec_thr_next[s] = larger(spec_ref[s] >> spec_lock[19:16], longint'(spec_release_min));
+            spec_starting[s] = execute && acc_write && acc_addr == PORT_OFFER && int'(acc_wdata[3:0]) == s
+                            && model.offer_accepted(acc_wdata);
+        end
+    endtask
+
+    task automatic spec_after(input bit execute);
+        longint mi;
+        longint mq;
+
+        if (reset_edge) begin
+            spec_clear();
+            return;
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+            mi = spec_mi[s];
+            mq = spec_mq[s];
+            spec_thr[s] = spec_thr_next[s];
+            if (spec_starting[s] || !model.slot_active(s)) begin
+                spec_mi[s] = 0;
+                spec_mq[s] = 0;
+                spec_m[s]  = 0;
+                if (spec_starting[s])
+                    spec_ref[s] = longint'(spec_stage_ampph[acc_wdata[4]][13:0]);
+                else
+                    spec_ref[s] = 0;
+            end else begin
+                spec_m[s]  = larger(mi, mq) + (smaller(mi, mq) >> 1);
+                spec_mi[s] = spec_wi[s] < 0 ? -spec_wi[s] : spec_wi[s];
+                spec_mq[s] = spec_wq[s] < 0 ? -spec_wq[s] : spec_wq[s];
+            end
+        end
+
+        // register writes take effect on this edge
+        if (execute && acc_write) begin
+            case (acc_addr)
+                PORT_LOCK:        spec_lock = acc_wdata & 32'h0F0F_0F0F;
+                PORT_RELEASE_MIN: spec_release_min = acc_wdata[13:0];
+                PORT_PICK_AMPPH:  spec_stage_ampph[0] = acc_wdata & 32'hFFFF_3FFF;
+                PORT_CFG_AMPPH:   spec_stage_ampph[1] = acc_wdata & 32'hFFFF_3FFF;
+                default:          ;
+            endcase
+        end
+    endtask
+
+    task automatic history_check(input longint cycle_number);
+        if (cycle_count - cycle_number >= HISTORY || cycle_number >= cycle_count)
+            fail($sformatf("cycle %0d is outside the lock detector history", cycle_number));
+    endtask
+
+    function automatic longint m_at(int s, longint cycle_number);
+        return m_history[s][cycle_number % HISTORY];
+    endfunction
+
+    function automatic longint thr_at(int s, longint cycle_number);
+        return thr_history[s][cycle_number % HISTORY];
     endfunction
 
     // ========================================================================
@@ -478,6 +612,7 @@ module nbic_port_tb;
         reset_edge        = !(reset_pin && sync_stable);
         execute           = !reset_edge && req_stable && !ack_ref;
 
+        spec_before(execute);
         if (execute) begin
             if (acc_write && acc_addr == PORT_OFFER && acc_wdata[3:0] < SLOTS) begin
                 was_active = model.slot_active(int'(acc_wdata[3:0]));
@@ -505,6 +640,7 @@ module nbic_port_tb;
         end else begin
             model.step(eq_drive);
         end
+        spec_after(execute);
 
         // synchronizers and acknowledge
         if (reset_edge) begin
@@ -627,6 +763,40 @@ module nbic_port_tb;
         if (agent_execute != target)
             fail($sformatf("OFFER executed in cycle %0d, planned %0d", agent_execute, target));
         accepted = agent_rdata[0];
+    endtask
+
+    // Any write, executing exactly in cycle target
+    task automatic write_at(input longint target, input logic [7:0] addr, input logic [31:0] wdata);
+        wait_idle();
+        wait_until(target - EXECUTE_DELAY);
+        start_access(1'b1, addr, wdata);
+        while (agent_state != AGENT_IDLE)
+            cycle();
+        if (agent_execute != target)
+            fail($sformatf("write to %h executed in cycle %0d, planned %0d", addr, agent_execute, target));
+    endtask
+
+    // SLOT_AMP against m and ref of the cycle in which the read executes. A
+    // read counts as timed when m differs from both neighbouring cycles, so
+    // that a register stage more or less would read another value.
+    task automatic check_slot_amp(input int s);
+        longint at;
+        longint expected;
+        wait_idle();
+        start_access(1'b0, slot_address(s, SLOT_AMP), 32'd0);
+        while (agent_state != AGENT_IDLE)
+            cycle();
+        at = agent_execute;
+        history_check(at - 1);
+        history_check(at + 1);
+        expected = m_at(s, at);
+        if (agent_rdata[13:0] !== 14'(expected) || agent_rdata[29:16] !== 14'(spec_ref[s]))
+            fail($sformatf("SLOT_AMP %h in cycle %0d: m %0d ref %0d expected (m %0d, %0d, %0d in cycles %0d to %0d)",
+                           agent_rdata, at, agent_rdata[13:0], spec_ref[s], m_at(s, at - 1), expected,
+                           m_at(s, at + 1), at - 1, at + 1));
+        amp_reads++;
+        if (m_at(s, at - 1) != expected && m_at(s, at + 1) != expected)
+            amp_reads_timed++;
     endtask
 
     task automatic arm_capture(input bit seq);
@@ -753,6 +923,11 @@ module nbic_port_tb;
             if (!accepted)
                 fail("OFFER refused");
 
+            // m read back while the weights grow
+            while (cycle_count < start + 1500) begin
+                check_slot_amp(0);
+                run_cycles($urandom_range(40, 0));
+            end
             wait_until(start + settle);
             power_settled = 1'b1;
             wait_until(start + trial_length);
@@ -762,6 +937,76 @@ module nbic_port_tb;
                      "worst window", decibel(worst_ratio), "settled", decibel(worst_settled));
             power_on = 1'b0;
         end
+        $display("acquire: %0d SLOT_AMP reads, %0d of them in cycles where m changes on both sides",
+                 amp_reads, amp_reads_timed);
+        if (amp_reads_timed < 20)
+            fail("too few SLOT_AMP reads where a shifted m would show");
+    endtask
+
+    // ========================================================================
+    // Run: acquire_large
+    // ========================================================================
+
+    // Tones at and above the slicer's decision distance, up to 511 LSB, the
+    // largest that the 10-bit input and the weight range hold. No 64-cycle
+    // window after the slot start may carry more residual power than the
+    // same stream with no slot.
+    task automatic run_acquire_large();
+        localparam int AMPLITUDES = 4;
+        localparam int PHASES     = 4;
+        localparam int LENGTH     = 4000;
+        real         amps [AMPLITUDES] = '{96.0, 128.0, 256.0, 511.0};
+        int          bin;
+        int          direction;
+        longint      start;
+        logic [15:0] error;
+        logic [15:0] handed;
+        logic [31:0] rdata;
+        bit          accepted;
+        int          failures;
+        string       slot_state;
+        string       over_text;
+
+        data_on  = 1'b1;
+        failures = 0;
+        for (int trial = 0; trial < AMPLITUDES * PHASES; trial++) begin
+            assert_reset(reset_cycles);
+            run_cycles(4);
+
+            // handed phase 90 to 270 degrees off in four steps, with jitter
+            bin       = $urandom_range(300, 8);
+            direction = trial % 2 == 0 ? 1 : -1;
+            error     = 16'h4000 + 16'((trial % PHASES) * 16'h2AAA) + 16'($urandom_range(16'h0800, 0)) - 16'h0400;
+            set_tone(0, bin * GRID_STEP + direction * QUARTER_STEP, amps[trial / PHASES], random_phase());
+            set_tone(1, 0, 0.0, 0.0);
+
+            start  = cycle_count + 40;
+            handed = tone_phase16(0, LANES * (start + FIRST_BLOCK)) + error;
+            write_only(PORT_PICK_FREQ, 32'(bin * GRID_STEP));
+            write_only(PORT_PICK_AMPPH, {handed, 2'b00, 14'(round_real(16.0 * amps[trial / PHASES]))});
+            wait_until(start - EXECUTE_DELAY - 1);
+            power_start(1'b0, 1.0);
+            power_from = start;
+            offer_at(start, 0, 1'b0, accepted);
+            if (!accepted)
+                fail("OFFER refused");
+
+            wait_until(start + LENGTH);
+            power_on = 1'b0;
+            read_register(slot_address(0, SLOT_STATUS), rdata);
+            slot_state = rdata[0] ? "active" : "released";
+            over_text  = windows_over == 0 ? "none above it"
+                       : $sformatf("%0d above it, ending %0d to %0d cycles after the start", windows_over,
+                                   window_first_over - start, window_last_over - start);
+            $display("acquire_large: %0.0f LSB, bin %0d %s quarter step, phase off by %0d degrees: %s %.2f dB, %s, slot %s",
+                     amps[trial / PHASES], bin, direction > 0 ? "plus" : "minus", (int'(error) * 360) / 65536,
+                     "worst window against the uncancelled tone", decibel(worst_ratio), over_text, slot_state);
+            if (windows_over > 0 || !rdata[0])
+                failures++;
+        end
+        if (failures > 0)
+            fail($sformatf("%0d of %0d large tones left a window above the uncancelled tone or lost the slot",
+                           failures, AMPLITUDES * PHASES));
     endtask
 
     // ========================================================================
@@ -810,6 +1055,7 @@ module nbic_port_tb;
             if (rdata[9] !== (step_now == step_track))
                 fail($sformatf("locked bit %b at step %0d", rdata[9], step_now));
             step_seen = step_now;
+            check_slot_amp(0);
         end
         if (step_seen != step_track)
             fail($sformatf("step stays at %0d, tracking step %0d", step_seen, step_track));
@@ -859,6 +1105,77 @@ module nbic_port_tb;
                 fail("slot not released under the release_min floor");
         end while (rdata[0]);
         $display("lock: floor release %0d cycles after RELEASE_MIN rose", cycle_count - start);
+
+        // threshold timing
+        for (int variant = 0; variant < 4; variant++)
+            threshold_case(bin, variant);
+        $display("lock: %0d SLOT_AMP reads, %0d of them in cycles where m changes on both sides",
+                 amp_reads, amp_reads_timed);
+    endtask
+
+    // The threshold is registered, so a RELEASE_MIN or LOCK write that
+    // executes two cycles before an interval end is compared at that end, and
+    // one executed a cycle later only at the next. The slot is handed a
+    // reference of 1200 for a tone of 60 LSB (m near 960), which puts m
+    // between the threshold before the write (300) and after it (1200 or
+    // 16383). The reference stays below that of a large-tone acquisition.
+    task automatic threshold_case(input int bin, input int variant);
+        localparam logic [31:0] LOCK_COUNT_ONE = 32'h0102_0302;
+        localparam int          INTERVAL       = 256;
+        localparam int          REFERENCE      = 1200;
+        bit          late;
+        bit          accepted;
+        bit          released;
+        longint      start;
+        longint      ending;
+        longint      m_end;
+        longint      thr_end;
+        logic [31:0] rdata;
+        string       register_name;
+        string       outcome;
+
+        late = variant % 2;
+        write_only(PORT_RELEASE_MIN, 32'd32);
+        write_only(PORT_LOCK, LOCK_COUNT_ONE);
+        set_tone(0, bin * GRID_STEP, 60.0, random_phase());
+        start = cycle_count + 30;
+        write_only(PORT_CFG_AMPPH, {tone_phase16(0, LANES * (start + FIRST_BLOCK)), 2'b00, 14'(REFERENCE)});
+        offer_at(start, 0, 1'b1, accepted);
+        if (!accepted)
+            fail("OFFER refused");
+
+        ending = start + 4 * INTERVAL;
+        wait_until(ending - 60);
+        expect_register(slot_address(0, SLOT_STATUS), 32'h1, 32'h1);
+        if (variant < 2)
+            write_at(ending - 2 + late, PORT_RELEASE_MIN, 32'd16383);
+        else
+            write_at(ending - 2 + late, PORT_LOCK, LOCK_COUNT_ONE & 32'hFFF0_FFFF);
+
+        wait_until(ending + 20);
+        history_check(ending);
+        m_end         = m_at(0, ending);
+        thr_end       = thr_at(0, ending);
+        released      = m_end < thr_end;
+        register_name = variant < 2 ? "RELEASE_MIN" : "LOCK";
+        outcome       = released ? "released" : "kept";
+        if (released == late || m_end < (REFERENCE >> 2))
+            fail($sformatf("threshold case %0d not reached: m %0d threshold %0d at the interval end",
+                           variant, m_end, thr_end));
+        read_register(slot_address(0, SLOT_STATUS), rdata);
+        if (rdata[0] !== !released)
+            fail($sformatf("%s write %0d cycles before an interval end: slot active %b, expected %b",
+                           register_name, 2 - late, rdata[0], !released));
+        if (late) begin
+            wait_until(ending + INTERVAL + 20);
+            history_check(ending + INTERVAL);
+            if (m_at(0, ending + INTERVAL) >= thr_at(0, ending + INTERVAL))
+                fail($sformatf("threshold case %0d not reached at the next interval end", variant));
+            expect_register(slot_address(0, SLOT_STATUS), 32'h1, 32'h0);
+        end
+        $display("lock: %s write %0d cycles before an interval end, m %0d threshold %0d, %s at that end",
+                 register_name, 2 - late, m_end, thr_end, outcome);
+        write_only(slot_address(0, SLOT_RELEASE), 32'd0);
     endtask
 
     // ========================================================================
@@ -1066,10 +1383,12 @@ module nbic_port_tb;
             expect_register(PORT_OFFER, 32'hFFFF_FFFF, 32'd0);
         end
 
-        // both staging sets
+        // Both staging sets. The amplitudes stay below the large-tone
+        // reference of 1280, because with no tone the half decision leaves an
+        // error that moves the weights and so F + I.
         for (int set = 0; set < 2; set++) begin
             freq[set]  = 24'($urandom);
-            amp[set]   = 14'($urandom_range(16383, 256));
+            amp[set]   = 14'($urandom_range(1279, 256));
             phase[set] = 16'($urandom);
         end
         write_only(PORT_PICK_FREQ, {8'd0, freq[0]});
@@ -1326,6 +1645,17 @@ module nbic_port_tb;
         agent_executed     = 1'b0;
         agent_acked        = 1'b0;
         model              = new();
+        power_from         = 0;
+        windows_over       = 0;
+        amp_reads          = 0;
+        amp_reads_timed    = 0;
+        spec_clear();
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int i = 0; i < HISTORY; i++) begin
+                m_history[s][i]   = 0;
+                thr_history[s][i] = 0;
+            end
+        end
 
         // pins
         clk_rx    = 1'b0;
@@ -1360,15 +1690,16 @@ module nbic_port_tb;
         run_cycles(4);
 
         case (test_name)
-            "track":    run_track();
-            "acquire":  run_acquire();
-            "lock":     run_lock();
-            "capture":  run_capture();
-            "access":   run_access();
-            "offer":    run_offer();
-            "reset":    run_reset();
-            "saturate": run_saturate();
-            default:    fail($sformatf("unknown test %s", test_name));
+            "track":         run_track();
+            "acquire":       run_acquire();
+            "acquire_large": run_acquire_large();
+            "lock":          run_lock();
+            "capture":       run_capture();
+            "access":        run_access();
+            "offer":         run_offer();
+            "reset":         run_reset();
+            "saturate":      run_saturate();
+            default:         fail($sformatf("unknown test %s", test_name));
         endcase
 
         wait_idle();

@@ -453,6 +453,7 @@
 
     int          distance_drops = 0;
     int          full_drops     = 0;
+    int          below_slot     = 0;
     bit          slot_busy [PORTS][SLOTS];
     logic [23:0] slot_frequency [PORTS][SLOTS];
 
@@ -498,6 +499,7 @@
             free_slot = -1;
             for (int s = 0; s < SLOTS; s++) begin
                 if (slot_busy[p][s]) begin
+                    below_slot += ($signed(f - slot_frequency[p][s]) < 0);
                     if ($signed(f - slot_frequency[p][s]) < $signed({1'b0, distance})
                         && $signed(slot_frequency[p][s] - f) < $signed({1'b0, distance})) begin
                         near = 1'b1;

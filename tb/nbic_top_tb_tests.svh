@@ -1025,7 +1025,7 @@
     // ------------------------------------------------------------------------
     // clock_loss
     // ------------------------------------------------------------------------
-    task automatic recover_port(input int p);
+    task automatic recover_port(input int p, input bit full = 1'b1);
         logic [31:0] data;
         int unsigned polls = 0;
         rst_rx_n[p] = 1'b0;
@@ -1041,7 +1041,9 @@
         rst_rx_n[p] = 1'b1;
         wait_core(5);
         forget_slots(p);
-        check_port_reset_values(p);
+        if (full) begin
+            check_port_reset_values(p);
+        end
         core_read(CORE_PORT_STATE, data);
         if (data[4*p +: 2] !== 2'b00) begin
             fail($sformatf("PORT_STATE %h after port %0d recovered", data, p));
@@ -1122,6 +1124,75 @@
         if (stops_skipped == 0) begin
             fail("no clock stop led to a skipped port");
         end
+
+        stuck_acknowledge();
+    endtask
+
+    // Clock stopped at each cycle of a read. A stop while acc_ack is high
+    // leaves the read answered and the port marked lost by the DROP timeout,
+    // with no second reply. After a core reset clears the lost flag, the
+    // next access waits in LOAD for that acknowledge and times out.
+    task automatic stuck_acknowledge();
+        logic [31:0]     data;
+        logic [31:0]     state;
+        logic [3:0]      status;
+        longint unsigned header_before;
+        longint unsigned start;
+        int              outcomes [3] = '{0, 0, 0};
+
+        for (int delay = 0; outcomes[2] == 0; delay++) begin
+            if (delay == 40) begin
+                fail("no clock stop fell while the acknowledge was high");
+            end
+            header_before = header_cycle;
+            fork
+                packet(1'b0, 4'd3, PORT_INFO, '0, status, data);
+                begin
+                    wait (header_cycle != header_before);
+                    wait_core(delay);
+                    rx_running[3] = 1'b0;
+                end
+            join
+            wait_core(300);
+            if (reply_words.size() != 0) begin
+                fail($sformatf("%0d words after the reply to a read of a stopped port", reply_words.size()));
+            end
+            core_read(CORE_PORT_STATE, state);
+            if (status == STATUS_TIMEOUT && state[13] === 1'b1) begin
+                outcomes[0]++;
+            end else if (status == STATUS_OK && data === PORT_INFO_VALUE) begin
+                outcomes[1 + state[13]]++;
+            end else begin
+                fail($sformatf("read with the clock stopped %0d cycles after its header: status %0d data %h, PORT_STATE %h",
+                               delay, status, data, state));
+            end
+            if (outcomes[2] == 0) begin
+                recover_port(3, 1'b0);
+            end
+        end
+        $display("clock_loss: reads with the clock stopped: %0d timed out, %0d answered, %0d answered and then lost",
+                 outcomes[0], outcomes[1], outcomes[2]);
+        if (outcomes[0] == 0) begin
+            fail("no clock stop fell before the acknowledge");
+        end
+
+        pulse_core_reset(10.0);
+        after_core_reset();
+        core_read(CORE_PORT_STATE, state);
+        if (state[13:12] !== 2'b00) begin
+            fail($sformatf("PORT_STATE %h after a core reset with port 3 lost", state));
+        end
+        start = core_cycle;
+        read_expect_status(4'd3, PORT_INFO, STATUS_TIMEOUT, data);
+        if (core_cycle - start < 255 || core_cycle - start > 320) begin
+            fail($sformatf("access held by a stuck acknowledge answered after %0d cycles", core_cycle - start));
+        end
+        core_read(CORE_PORT_STATE, state);
+        if (state[13:12] !== 2'b10) begin
+            fail($sformatf("PORT_STATE %h after a timeout in LOAD", state));
+        end
+        recover_port(3);
+        port_check(3, PORT_INFO, PORT_INFO_VALUE);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1201,21 +1272,80 @@
             fail($sformatf("ports 0 and 4 not both handed a tone in one sweep (offers on ports %b)", offered));
         end
 
-        // Moving tones: port 1 keeps a stale average, port 2 moves within
-        // the distance of its slot and adds a far tone
+        // Moving tones: port 1 keeps a stale average and then moves below
+        // its slot, port 2 moves within the distance of its slot and adds a
+        // far tone
         tone_pattern(2, '{5, 12}, '{300.0, 200.0});
         tone_pattern(0, '{3, 14}, '{180.0, 300.0});
+        tone_pattern(1, '{10}, '{300.0});
         picker_sweep(offered);
+        tone_pattern(1, '{6}, '{300.0});
         picker_sweep(offered);
 
         port_write(0, slot_address(SLOTS - 1, SLOT_RELEASE), 32'h0);
         picker_sweep(offered);
 
-        $display("picker: stale candidates %0d, distance drops %0d, drops for lack of a slot %0d",
-                 stale_seen, distance_drops, full_drops);
-        if (stale_seen == 0 || distance_drops == 0 || full_drops == 0) begin
+        $display("picker: stale candidates %0d, distance drops %0d, drops for lack of a slot %0d, %0d below a slot",
+                 stale_seen, distance_drops, full_drops, below_slot);
+        if (stale_seen == 0 || distance_drops == 0 || full_drops == 0 || below_slot == 0) begin
             fail("picker cases not reached");
         end
+
+        picker_under_reset();
+    endtask
+
+    // Port 0 enters reset after its capture and stays there while the back
+    // end handles its candidates. The first access of each returns RESET, so
+    // no OFFER is written and neither OFFERS count moves for it.
+    task automatic picker_under_reset();
+        offer_t      offers [$];
+        offer_t      all_offers [$];
+        int          candidates;
+        int          dropped = 0;
+        logic [31:0] counts;
+        logic [31:0] data;
+
+        port_write(0, slot_address(SLOTS - 1, SLOT_RELEASE), 32'h0);
+        core_read(CORE_OFFERS, counts);
+        for (int p = 0; p < PORTS; p++) begin
+            read_slots(p);
+        end
+
+        // The reset falls inside pass 0, which follows the first captures and
+        // runs for 2,560 cycles
+        start_single_sweep();
+        wait_core(1300);
+        #(0.3 * core_period_ns);
+        rst_rx_n[0] = 1'b0;
+        wait_sweep_count(sweeps_done + 1, 200000);
+        sweeps_done = sweeps_done + 1;
+        wait_core(600);
+        check_sweep(8'hFF, 8'h00);
+        core_check(CORE_PORT_STATE, 32'h1, 32'h1);
+
+        for (int p = 0; p < PORTS; p++) begin
+            predict_offers(p, offers, candidates);
+            foreach (offers[i]) begin
+                if (p == 0) begin
+                    dropped++;
+                end else begin
+                    all_offers.push_back(offers[i]);
+                end
+            end
+        end
+        if (dropped == 0) begin
+            fail("no offer due on port 0 while it was in reset");
+        end
+        expect_offers_register(counts[31:16] + all_offers.size(), counts[15:0] + all_offers.size());
+        check_offers(all_offers);
+        read_expect_status(4'd0, PORT_PICK_FREQ, STATUS_RESET, data);
+
+        rst_rx_n[0] = 1'b1;
+        wait_core(10);
+        forget_slots(0);
+        check_port_reset_values(0, 1'b0);
+        inert_slots(0);
+        $display("picker: %0d offers on port 0 dropped while it was in reset", dropped);
     endtask
 
     // ------------------------------------------------------------------------
