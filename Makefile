@@ -4,7 +4,7 @@
 
 SHELL      := /bin/bash
 LEVELS     := nbic_port nbic_top
-STAGES     := synth floorplan pdn place cts route finish abstract
+STAGES     := synth floorplan pdn place cts route eco finish abstract
 LEVEL      ?= nbic_port
 THREADS    ?= 8
 BUILD      := build
@@ -24,7 +24,8 @@ help:
 	@echo "levels: $(LEVELS)"
 	@echo "stages: $(STAGES)"
 	@echo "make check                    benches, mutants, partition flow through placement, early sign-off"
-	@echo "make signoff                  both levels to GDS and their whole sign-off"
+	@echo "make signoff                  both levels to GDS, their whole sign-off and the own checks"
+	@echo "own checks: scan-shift, reset-x, targets, flat-timing (each with a -bad rule)"
 
 # ============================================================================
 # Sources
@@ -65,6 +66,7 @@ place_inputs     = flow/place.tcl flow/scan_stitch.tcl $($(1)_REGISTER_PLAN) flo
                    $(FLOW_COMMON) $($(1)_SDC)
 cts_inputs       = flow/cts.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 route_inputs     = flow/route.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+eco_inputs       = flow/eco.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 finish_inputs    = flow/finish.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 abstract_inputs  = flow/abstract.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 
@@ -119,7 +121,10 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/cts.hash
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/finish.hash
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/eco.hash
+	$$(call run_stage,$(1),eco)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/finish.hash
 	$$(call run_stage,$(1),finish)
 
 # One session a corner, the slow one first, which also writes the LEF
@@ -135,6 +140,7 @@ $(1)-pdn:       $(BUILD)/$(1)/pdn.odb
 $(1)-place:     $(BUILD)/$(1)/place.odb
 $(1)-cts:       $(BUILD)/$(1)/cts.odb
 $(1)-route:     $(BUILD)/$(1)/route.odb
+$(1)-eco:       $(BUILD)/$(1)/eco.odb
 $(1)-finish:    $(BUILD)/$(1)/final.odb
 $(1)-abstract:  $(BUILD)/$(1)/abstract.lef
 
@@ -173,7 +179,7 @@ SIGNOFF     ?= signoff
 CHECK_JOBS  ?= 8
 SIGNOFF_OUT  = $(BUILD)/signoff
 
-.PHONY: model-check bench mutants early signoff picture
+.PHONY: model-check bench mutants early signoff scan-shift-all picture bumps
 
 model-check:
 	$(MAKE) -C model check
@@ -198,11 +204,27 @@ early: $(BUILD)/nbic_port/place.odb $(BUILD)/nbic_port/abstract.lef $(BUILD)/nbi
 	$(SIGNOFF) run signoff/nbic_top.toml --early $(BUILD)/nbic_top/synth.v \
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.early
 
-# Both levels to GDS, then the whole sign-off of each; run it with
-# PARTITION_STAGE=final so that the top is built on the routed partition
-signoff: $(BUILD)/nbic_port/final.odb $(BUILD)/nbic_port/abstract.lef $(BUILD)/nbic_top/final.odb
-	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS)
-	$(SIGNOFF) run signoff/nbic_top.toml -j $(CHECK_JOBS)
+# Both levels to GDS, the whole sign-off of each, then the project's own
+# checks. The top is built on the routed partition's views. Every step runs
+# whatever an earlier one found, and the target fails if any of them did.
+signoff: PARTITION_STAGE = final
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory PARTITION_STAGE=final nbic_port-abstract nbic_top-finish || exit 1; \
+	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/nbic_top.toml -j $(CHECK_JOBS) || status=1; \
+	for check in scan-shift-all reset-x reset-x-bad scan-shift-bad targets targets-bad \
+	             flat-timing flat-timing-bad; do \
+	    $(MAKE) --no-print-directory PARTITION_STAGE=final $$check || status=1; \
+	done; \
+	exit $$status
+
+scan-shift-all: nbic_port-scan-shift nbic_top-scan-shift
+
+# Supply bumps of the top, as sign-off feed points. The file is committed;
+# this rewrites it from the power grid.
+bumps: $(BUILD)/nbic_top/pdn.odb
+	ODB=$< OUT=signoff/nbic_top.power.toml $(OPENROAD) -no_init -no_splash -exit tools/bump_plan.tcl
 
 # Layout picture of a level's placed database, for runs/
 picture: $(BUILD)/$(LEVEL)/place.odb
@@ -210,6 +232,12 @@ picture: $(BUILD)/$(LEVEL)/place.odb
 	    tools/layout_boxes.tcl > $(BUILD)/$(LEVEL)/picture.log 2>&1
 	BOXES=$(BUILD)/$(LEVEL)/place.boxes PNG=runs/$(LEVEL)_place.png WIDTH=640 \
 	    klayout -zz -r tools/layout_picture.py >> $(BUILD)/$(LEVEL)/picture.log 2>&1
+
+# ============================================================================
+# Own target checks
+# ============================================================================
+# Each group of checks keeps its rules in a fragment of its own.
+include $(sort $(wildcard mk/*.mk))
 
 # ============================================================================
 # Housekeeping

@@ -38,12 +38,14 @@ proc clock_of_pin {pin_name} {
     return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
 }
 
-# Puts a buffer between a net and all its loads
+# Puts a buffer between a net and all its loads. Its output net takes a
+# name of its own, since a Verilog netlist cannot give a net and an
+# instance the same name.
 proc insert_clock_buffer {net master_name name location} {
     set block   [ord::get_db_block]
     set master  [[ord::get_db] findMaster $master_name]
     set inst    [odb::dbInst_create $block $master $name]
-    set out_net [odb::dbNet_create $block $name]
+    set out_net [odb::dbNet_create $block ${name}_out]
     $out_net setSigType CLOCK
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -173,4 +175,349 @@ proc clock_report {path} {
         }
     }
     close $report
+}
+
+# ----------------------------------------------------------------------------
+# Designed trees
+# ----------------------------------------------------------------------------
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc load_centroid {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [net_loads $net] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The clock mux of a port is the only load of its pin. It is given a
+# stronger drive and fixed just inside the core beside the pin, so that the
+# pin wire stays short. Returns the mux output net.
+proc clock_mux_at_pin {port master_name} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set bterm [$block findBTerm $port]
+    set loads [net_loads [$bterm getNet]]
+    if {[llength $loads] != 1} {
+        error "clock port $port has [llength $loads] loads, expected its mux alone"
+    }
+    set mux [[lindex $loads 0] getInst]
+    $mux swapMaster [[ord::get_db] findMaster $master_name]
+
+    set box    [$bterm getBBox]
+    set margin [ord::microns_to_dbu 2.0]
+    set x [expr {min(max([$box xMin], [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + $margin), [$core yMax] - $margin)}]
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+
+# Repeaters from the mux to the centroid of the clock's loads, the first at
+# the mux. Returns the net that the tree builder starts from.
+proc clock_trunk {net count master_name prefix} {
+    set driver [[net_driver $net] getInst]
+    lassign [$driver getLocation] x0 y0
+    lassign [load_centroid $net] x1 y1
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set share [expr {$count > 1 ? double($stage) / ($count - 1) : 0.0}]
+        set x [expr {int($x0 + ($x1 - $x0) * $share)}]
+        set y [expr {int($y0 + ($y1 - $y0) * $share)}]
+        insert_clock_buffer $net $master_name ${prefix}_$stage [list $x $y]
+        set net [[ord::get_db_block] findNet ${prefix}_${stage}_out]
+    }
+    return $net
+}
+
+# SRAM clock pins are taken off the tree before it is built, and hung on it
+# afterwards at their scheduled offsets.
+proc detach_clock_pins {net patterns} {
+    set detached {}
+    foreach iterm [net_loads $net] {
+        set name [iterm_name $iterm]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend detached $iterm
+                $iterm disconnect
+                break
+            }
+        }
+    }
+    return $detached
+}
+
+# Each detached pin gets a buffer of its own beside it, so that its load
+# stays off the tree. The buffer hangs on the tree net near the pin whose
+# driver output arrives closest to the clock's mean register arrival plus
+# the scheduled offset, less the buffer's delay and 0.1 ps per um of wire.
+# Arrivals are all read before the first buffer goes in, since every
+# connection retimes the design.
+proc hang_clock_pins {detached corner reach_um master_name buffer_ps} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set reach  [ord::microns_to_dbu $reach_um]
+
+    set means [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set times {}
+        dict for {pin by_corner} $pins {
+            lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+        }
+        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+
+    set taps [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match clock_trunk_* [$inst getName]]
+            && ![string match clock_branch_* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        set arrival [clock_arrival_ps [iterm_name $output] $corner]
+        if {$arrival eq ""} continue
+        dict lappend taps [clock_of_pin [iterm_name $output]] [list [$output getNet] {*}[$inst getLocation] $arrival]
+    }
+
+    set count 0
+    dict for {key iterms} $detached {
+        lassign $key clock_name offset_ps
+        set target [expr {[dict get $means $clock_name] + $offset_ps - $buffer_ps}]
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best ""
+            set best_error 1e9
+            foreach tap [dict get $taps $clock_name] {
+                lassign $tap net tap_x tap_y arrival
+                set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+                if {$distance > $reach} continue
+                set error [expr {abs($arrival + 0.1 * [ord::dbu_to_microns $distance] - $target)}]
+                if {$error < $best_error} {
+                    set best $net
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} {
+                error "no $clock_name tree net within $reach_um um of [iterm_name $iterm]"
+            }
+
+            set name    clock_offset_$count
+            set buffer  [odb::dbInst_create $block $master $name]
+            set out_net [odb::dbNet_create $block ${name}_out]
+            $out_net setSigType CLOCK
+            [$buffer findITerm A] connect $best
+            [$buffer findITerm Y] connect $out_net
+            $iterm connect $out_net
+            $buffer setLocation [expr {$x - [ord::microns_to_dbu 3.0]}] $y
+            $buffer setPlacementStatus PLACED
+            incr count
+            puts [format "hang %-28s by %-16s on %-44s target %6.1f ps" [iterm_name $iterm] $name [$best getName] $target]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Far register groups
+# ----------------------------------------------------------------------------
+# The loads of a net north of a given height move to a branch of their own,
+# which a chain of repeaters carries from the tap up the channel beside the
+# partition and across to the middle of the group. Returns the branch net,
+# which the tree builder then starts from like a tap.
+proc clock_branch {tap_net height channel_x master_name spacing_um prefix} {
+    set block [ord::get_db_block]
+    set far {}
+    foreach iterm [net_loads $tap_net] {
+        lassign [[$iterm getInst] getLocation] x y
+        if {$y > $height} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        return ""
+    }
+
+    set xs {}
+    set ys {}
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [[[net_driver $tap_net] getInst] getLocation] x0 y0
+
+    # Repeater points along the path tap, up the channel, across
+    set spacing [ord::microns_to_dbu $spacing_um]
+    set corners [list [list $x0 $y0] [list $channel_x $y0] [list $channel_x $y1] [list $x1 $y1]]
+    set points {}
+    set carry 0
+    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+        lassign $start sx sy
+        lassign $end ex ey
+        set length [expr {abs($ex - $sx) + abs($ey - $sy)}]
+        for {set at [expr {$spacing - $carry}]} {$at <= $length} {incr at $spacing} {
+            set share [expr {double($at) / $length}]
+            lappend points [list [expr {int($sx + ($ex - $sx) * $share)}] [expr {int($sy + ($ey - $sy) * $share)}]]
+        }
+        set carry [expr {($carry + $length) % $spacing}]
+    }
+    lappend points [list $x1 $y1]
+
+    set branch_net [odb::dbNet_create $block ${prefix}_in]
+    $branch_net setSigType CLOCK
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $branch_net
+    }
+    # The head takes the clock ahead of the tap's repeater, so that the
+    # builder does not take it for a sink of the tap's tree.
+    set trunk [[net_driver $tap_net] getInst]
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_head]
+    [$head findITerm A] connect [[$trunk findITerm A] getNet]
+    [$head findITerm Y] connect $branch_net
+    $head setLocation $x0 $y0
+    $head setPlacementStatus PLACED
+
+    set net $branch_net
+    set stage 0
+    foreach point $points {
+        insert_clock_buffer $net $master_name ${prefix}_$stage $point
+        set net [$block findNet ${prefix}_${stage}_out]
+        incr stage
+    }
+    return $net
+}
+
+# Delay buffers ahead of the early parts of a clk_rx tree (the branch, the
+# registers at the tap, the partition pin) until each arrives with the
+# latest, at the slow corner. The partition counts with its pin arrival
+# plus its own mean insertion.
+proc balance_branch {prefix branch_name tap_name clock_name corner master_name step_ps} {
+    global partition_insertion partition_views partition_clock_pin
+    set block [ord::get_db_block]
+    set head  [$block findInst ${prefix}_head]
+    set tap_net [$block findNet $tap_name]
+    set near {}
+    set far  {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+        set pin "[$inst getName]/CLK"
+        set source [clock_source_net [[$inst findITerm CLK] getNet]]
+        if {$source ne "" && [$source getName] eq $branch_name} {
+            lappend far $pin
+        } elseif {[clock_of_pin $pin] eq $clock_name} {
+            lappend near $pin
+        }
+    }
+    if {![llength $near] || ![llength $far]} {
+        error "branch $prefix: [llength $near] registers at the tap, [llength $far] on the branch"
+    }
+
+    # The parts and the load pin on the tap net that leads to each
+    set parts [dict create]
+    dict set parts branch [list [mean_arrival $far $corner] [$head findITerm A]]
+    foreach iterm [net_loads $tap_net] {
+        set inst [$iterm getInst]
+        if {[$inst getName] eq [$head getName]} continue
+        set partition [partition_below $iterm]
+        if {$partition ne ""} {
+            set inside [lindex [dict get $partition_insertion $corner] 1]
+            set arrival [expr {[clock_arrival_ps "[$partition getName]/$partition_clock_pin" $corner] + $inside}]
+            dict set parts partition [list $arrival $iterm]
+        } else {
+            dict set parts registers [list [mean_arrival $near $corner] $iterm]
+        }
+    }
+    set latest 0.0
+    dict for {part entry} $parts {
+        set latest [expr {max($latest, [lindex $entry 0])}]
+    }
+
+    set message [format "balance %-24s" $prefix]
+    dict for {part entry} $parts {
+        lassign $entry arrival iterm
+        set count [expr {int(round(($latest - $arrival) / $step_ps))}]
+        append message [format " %s %.1f ps +%d," $part $arrival $count]
+        set net [$iterm getNet]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set name    ${prefix}_${part}_delay_$stage
+            set delay   [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+            set out_net [odb::dbNet_create $block ${name}_out]
+            $out_net setSigType CLOCK
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $out_net
+            $delay setLocation {*}[[$iterm getInst] getLocation]
+            $delay setPlacementStatus PLACED
+            set net $out_net
+        }
+        if {$count > 0} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    puts [string trimright $message ,]
+}
+
+# The partition that a clock load leads to through buffers, if any
+proc partition_below {iterm} {
+    global partition_views
+    set pending [list $iterm]
+    while {[llength $pending]} {
+        set pending [lassign $pending load]
+        set inst [$load getInst]
+        if {[lsearch $partition_views [[$inst getMaster] getName]] >= 0} {
+            return $inst
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend pending {*}[net_loads [[$inst findITerm Y] getNet]]
+    }
+    return ""
+}
+
+# The net that a register's clock comes from, above the tree's buffers
+proc clock_source_net {net} {
+    for {set hop 0} {$hop < 12} {incr hop} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc mean_arrival {pins corner} {
+    set times {}
+    foreach pin $pins {
+        set arrival [clock_arrival_ps $pin $corner]
+        if {$arrival ne ""} {
+            lappend times $arrival
+        }
+    }
+    if {![llength $times]} {
+        error "no clock arrival at [lindex $pins 0] and [expr {[llength $pins] - 1}] more"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }

@@ -12,39 +12,148 @@ source $flow_dir/clock_tree.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock sources and trunks
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5 (load.tcl), where the tree is routed,
-# rather than at the platform's mixed-layer figure. Partitions and SRAMs go
-# on the builder's macro tree, which it balances against the registers by
-# the clock tree path of their views (the partition's own insertion).
+# rather than at the platform's mixed-layer figure. A level with designed
+# trees fixes each clock mux at its pin and runs a trunk of repeaters from
+# it to the middle of the clock's loads, where the tree builder starts.
+set tree_nets {}
+set tree_clocks [dict create]
+set detached [dict create]
+set branches [dict create]
+proc clock_of_net {net_name} {
+    global tree_clocks
+    return [dict get $tree_clocks $net_name]
+}
+if {[info exists clock_trunks]} {
+    source $flow_dir/offsets.tcl
+    foreach clock [all_clocks] {
+        set port [get_full_name [lindex [get_property $clock sources] 0]]
+        set mux_net [clock_mux_at_pin $port $clock_mux_cell]
+        set stages ""
+        dict for {pattern count} $clock_trunks {
+            if {$stages eq "" && [string match $pattern [get_name $clock]]} {
+                set stages $count
+            }
+        }
+        set tap_net [clock_trunk $mux_net $stages $clock_trunk_buffer clock_trunk_[get_name $clock]]
+        lappend tree_nets [$tap_net getName]
+        dict set tree_clocks [$tap_net getName] [get_name $clock]
+
+        foreach entry $clock_offsets {
+            lassign $entry pattern clock_pattern offset reason
+            if {![string match $clock_pattern [get_name $clock]]} continue
+            set pins [detach_clock_pins $tap_net [list $pattern]]
+            if {[llength $pins]} {
+                dict lappend detached [list [get_name $clock] $offset] {*}$pins
+            }
+        }
+
+        # A clk_rx tree's north registers hang on a branch up the channel
+        # east of the partition (west of the last one), so that the builder
+        # does not route a branch across the partition.
+        if {[info exists clock_branches] && [string match $clock_branches [get_name $clock]]} {
+            set partition ""
+            foreach iterm [net_loads $tap_net] {
+                if {[[[$iterm getInst] getMaster] isBlock] && [lsearch $partition_views [[[$iterm getInst] getMaster] getName]] >= 0} {
+                    set partition [$iterm getInst]
+                }
+            }
+            set box  [$partition getBBox]
+            set half [expr {[ord::microns_to_dbu $partition_channel] / 2}]
+            set channel_x [expr {[$box xMax] + $half}]
+            if {$channel_x > [[$block getCoreArea] xMax] - $half} {
+                set channel_x [expr {[$box xMin] - $half}]
+            }
+            set prefix clock_branch_[get_name $clock]
+            set branch_net [clock_branch $tap_net [expr {[[$block getDieArea] yMax] / 2}] $channel_x \
+                $clock_trunk_buffer $branch_spacing $prefix]
+            lappend tree_nets [$branch_net getName]
+            dict set tree_clocks [$branch_net getName] [get_name $clock]
+            dict set branches $prefix [list [$branch_net getName] [$tap_net getName]]
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match clock_trunk_* [$inst getName]] || [string match clock_branch_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    foreach clock [all_clocks] {
+        set port [get_full_name [lindex [get_property $clock sources] 0]]
+        [[lindex [net_loads [[$block findBTerm $port] getNet]] 0] getInst] setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Partitions go on the builder's macro tree, which it balances against the
+# registers by the clock tree path of their views (the partition's own
+# insertion). With designed trees the builder starts at the trunk taps.
 estimate_parasitics -placement
 set start [clock seconds]
-clock_tree_synthesis \
-    -root_buf                     $clock_root_buffer \
-    -buf_list                     $clock_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size         $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+if {[info exists clock_tree_options]} {
+    foreach {pattern options} $clock_tree_options {
+        set roots {}
+        foreach net_name $tree_nets {
+            set clock [clock_of_net $net_name]
+            if {[string match $pattern $clock]} {
+                lappend roots $net_name
+            }
+        }
+        clock_tree_synthesis {*}$options -sink_clustering_enable -clk_nets [join $roots " "]
+    }
+} else {
+    clock_tree_synthesis \
+        -root_buf                     $clock_root_buffer \
+        -buf_list                     $clock_buffers \
+        -sink_clustering_enable \
+        -sink_clustering_size         $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter
+}
 set_propagated_clock [all_clocks]
 puts "cts: tree [expr {[clock seconds] - $start}] s"
 
-# The tree starts at the clock mux, which placement leaves between its pin
-# and its registers, and the wire from the pin to the mux is unbuffered. On
-# clk_core that wire runs the height of the keep-out, so a root buffer goes
-# beside every clock pin.
-set core   [$block getCoreArea]
-set margin [ord::microns_to_dbu 2.0]
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set bterm [$block findBTerm [get_full_name $source]]
-        set box   [$bterm getBBox]
-        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $margin)}]
-        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $margin)}]
-        insert_clock_buffer [$bterm getNet] $clock_root_buffer clock_root_[get_name $clock] [list $x $y]
+# A level with stock trees gets a root buffer beside every clock pin, since
+# the builder leaves the wire from the pin to the mux unbuffered.
+if {![info exists clock_trunks]} {
+    set core   [$block getCoreArea]
+    set margin [ord::microns_to_dbu 2.0]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            set box   [$bterm getBBox]
+            set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $margin)}]
+            set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $margin)}]
+            insert_clock_buffer [$bterm getNet] $clock_root_buffer clock_root_[get_name $clock] [list $x $y]
+        }
     }
 }
 detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+dict for {prefix names} $branches {
+    lassign $names branch_name tap_name
+    balance_branch $prefix $branch_name $tap_name [clock_of_net $branch_name] SS \
+        $branch_delay_buffer $branch_delay_ps
+}
+if {[dict size $branches]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Scheduled offsets
+# ----------------------------------------------------------------------------
+if {[dict size $detached]} {
+    hang_clock_pins $detached SS $offset_reach $offset_buffer $offset_buffer_ps
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

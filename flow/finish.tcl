@@ -4,7 +4,7 @@
 
 set corners {SS FF}
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/route.odb
+set stage_input $::env(BUILD_DIR)/eco.odb
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set_propagated_clock [all_clocks]
@@ -21,6 +21,12 @@ foreach tag $vt_list {
 filler_placement $fillers
 global_connect
 check_placement
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's minimum-area patches from the wires.
+write_db      $build_dir/final.odb
+write_def     $build_dir/$design.def
+write_verilog $build_dir/$design.v
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -47,10 +53,6 @@ report_clock_skew -hold >> $build_dir/finish_skew.rpt
 source $flow_dir/clock_tree.tcl
 clock_report $build_dir/finish_clock.rpt
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/$design.def
-write_verilog $build_dir/$design.v
-
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -60,8 +62,10 @@ write_verilog $build_dir/$design.v
 set template [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $template]
 close $template
+set macro_lef_files [lmap macro $macros {dict get $macro_lefs $macro}]
+set view_lef_files  [lmap view $partition_views {file normalize $build_dir/../$view/abstract.lef}]
 set lef_entries ""
-foreach lef [concat [list $tech_lef] $cell_lefs] {
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lef_files $view_lef_files] {
     append lef_entries "<lef-files>$lef</lef-files>"
 }
 regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
@@ -73,7 +77,12 @@ set cell_gds {}
 foreach tag $vt_list {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
-exec klayout -zz \
+foreach view $partition_views {
+    lappend cell_gds [file normalize $build_dir/../$view/final.gds]
+}
+
+# The kit's fakeram views have no layout, so their cells stay empty.
+exec env GDS_ALLOW_EMPTY=fake.* klayout -zz \
     -rd design_name=$design \
     -rd in_def=$build_dir/$design.def \
     -rd in_files=$cell_gds \

@@ -22,6 +22,10 @@ puts "route: global route [expr {[clock seconds] - $start}] s"
 # Repair on the routed estimate. The resizer reroutes the nets it changes
 # by itself, and an incremental session opened around it as well corrupts
 # the edge usage (GRT-0228), so only legalization is wrapped in one.
+# Slew and load limits are repaired with a margin on the routed estimate,
+# since the extracted wires of a long net read slower: the scan enable of
+# the partition came out 43 ps over its limit after detailed routing.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct
 repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 puts "route: repair [expr {[clock seconds] - $start}] s"

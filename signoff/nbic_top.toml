@@ -2,7 +2,7 @@
 # nbic_top.toml    Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/nbic_top.limits.toml"
+include = ["signoff/nbic_top.limits.toml", "signoff/nbic_top.power.toml"]
 design  = "designs/nbic_top.json"
 
 [files]
@@ -52,8 +52,8 @@ lef  = "build/nbic_port/abstract.lef"
 gds  = "build/nbic_port/final.gds"
 lib  = { slow = "build/nbic_port/abstract_SS.lib", typical = "build/nbic_port/abstract_TT.lib", fast = "build/nbic_port/abstract_FF.lib" }
 
-[power]
-macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 1.8, fakeregfile_128x64 = 2.2 }
+# The [power] table (macro powers and bump feed points) stands in
+# signoff/nbic_top.power.toml, which make bumps writes.
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -60,6 +60,18 @@ set hold_buffer_pct        8
 set memory_clock_pins      {}
 
 # ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+# Slew and capacitance margin (%) of the repair at global route
+set route_slew_margin 20
+
+# Setup margin (ps), rounds and paths a round of the threshold swaps on the
+# extracted routed database, which take the last setup and slew misses.
+set eco_setup_margin 5
+set eco_rounds       4
+set eco_paths        500
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 set utilization_target    57

@@ -63,12 +63,42 @@ set eq_register_rows   2
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-# BUFx12 throughout, with leaf clusters of about 20 um across, so that on
-# M5 the insertion stays inside the clk_core and clk_rx budgets.
-set clock_root_buffer      BUFx12_ASAP7_75t_L
-set clock_buffers          {BUFx12_ASAP7_75t_L}
-set clock_cluster_size     24
-set clock_cluster_diameter 20
+# Each clock mux is fixed at its pin with a stronger drive and a repeater
+# beside it. clk_core has a second repeater at the middle of its loads,
+# where the builder starts, and spans 440 um around the keep-out, so its
+# trunk and tree use SLVT buffers (in LVT the tree alone took 300 ps of the
+# 350 ps insertion target). A clk_rx tree started at the middle of its
+# loads sat north of the partition and ran its south branch 110 um off.
+set clock_mux_cell         AO21x2_ASAP7_75t_L
+set clock_trunk_buffer     BUFx16f_ASAP7_75t_SL
+set clock_trunks {
+    clk_core  2
+    clk_rx*   1
+}
+
+# Each clk_rx tree leaves its partition's north registers (the FEC output
+# registers, 270 um from the pin) to a branch of repeaters up the channel,
+# delayed to arrive with the input registers. Built as one tree, a branch
+# crossed the partition and the input registers spread over 180 ps.
+set clock_branches      clk_rx*
+set branch_spacing      80
+set branch_delay_buffer BUFx2_ASAP7_75t_L
+set branch_delay_ps     18
+
+# Tree builder options. The leaves take 36 registers within 24 um, which
+# saves a level of the clk_core tree. One call builds every tree, since the
+# builder's second characterization in a session stops with CTS-0065.
+set clock_tree_options {
+    * {-root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
+       -sink_clustering_size 36 -sink_clustering_max_diameter 24 -obstruction_aware}
+}
+
+# An SRAM clock pin is hung by a buffer of its own (about 25 ps) on a tree
+# net within this distance (um).
+set offset_reach           120
+set offset_buffer          BUFx12_ASAP7_75t_SL
+set offset_buffer_ps       25
+
 set hold_margin            10
 # The resizer caps hold buffers as a share of instances, while the limit is
 # 10% of cell area. A BUFx2 has about 0.43 of the top's mean cell area, so
@@ -83,13 +113,33 @@ set memory_clock_pins {
 }
 
 # clk_rx insertion inside the routed partition (min, mean, max in ps by
-# corner, from its finish stage), for the clock figures. The tree builder
-# takes it from the view's clock tree path.
+# corner, from the clock tree paths of its views), for the clock figures.
+# The tree builder takes it from the views themselves.
 set partition_clock_pin clk_rx
 set partition_insertion {
-    SS  {186 194 202}
-    FF  {110 116 122}
+    SS  {190 204 218}
+    FF  {119 129 138}
 }
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+# Micro-bumps on a checkerboard over the M9 mesh, VDD and VSS alternating,
+# so that each rail's bumps stand 61 um apart on the diagonal.
+set bump_pitch 43.2
+set bump_pad   16.0
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+# Slew and capacitance margin (%) of the repair at global route
+set route_slew_margin 20
+
+# Setup margin (ps), rounds and paths a round of the threshold swaps on the
+# extracted routed database, which take the last setup and slew misses.
+set eco_setup_margin 5
+set eco_rounds       4
+set eco_paths        500
 
 # ----------------------------------------------------------------------------
 # Floorplan check

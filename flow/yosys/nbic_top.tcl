@@ -7,4 +7,7 @@ set design nbic_top
 set synth_clock_period   941
 set synth_blackboxes     {nbic_port}
 set macros               {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32}
-set clock_gate_min_flops 4
+# No clock gates on clk_core. A gate sits one branch delay ahead of its
+# registers, which its enable path loses and the tree cannot balance within
+# the clk_core skew target over the top's span (run T5).
+set clock_gate_min_flops 0

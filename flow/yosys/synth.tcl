@@ -46,8 +46,11 @@ opt -purge
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# SE is tied low here and joined to scan_en in the scan step.
-clockgate -pos $clock_gate ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+# SE is tied low here and joined to scan_en in the scan step. A level
+# without clock gates keeps its enables as multiplexers.
+if {$clock_gate_min_flops > 0} {
+    clockgate -pos $clock_gate ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+}
 
 # Flops are named after the register bit they hold, so that equivalence
 # checking pairs them by name. This must come before mapping, while each
