@@ -64,9 +64,9 @@ floorplan_inputs = flow/floorplan.tcl flow/floorplan/pins.tcl flow/floorplan/$(1
 pdn_inputs       = flow/pdn.tcl flow/pdn/$(1).tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 place_inputs     = flow/place.tcl flow/scan_stitch.tcl $($(1)_REGISTER_PLAN) flow/settings/$(1).tcl \
                    $(FLOW_COMMON) $($(1)_SDC)
-cts_inputs       = flow/cts.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+cts_inputs       = flow/cts.tcl flow/clock_tree.tcl flow/offsets.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 route_inputs     = flow/route.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
-eco_inputs       = flow/eco.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
+eco_inputs       = flow/eco.tcl flow/eco_apply.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 finish_inputs    = flow/finish.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 abstract_inputs  = flow/abstract.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 

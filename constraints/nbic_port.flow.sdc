@@ -38,12 +38,26 @@ set_output_delay {*}$rx -min -50 [get_ports {cap_wen cap_waddr* cap_wdata*}]
 
 # Test controls are left free, so the scan enable tree and the chains are
 # timed and repaired along with the functional paths.
-set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set test_inputs [get_ports {scan_in* scan_en}]
 
 set_input_delay  {*}$rx -max 450 $test_inputs
 set_input_delay  {*}$rx -min 0   $test_inputs
 set_output_delay {*}$rx -max 450 [get_ports scan_out*]
 set_output_delay {*}$rx -min 0   [get_ports scan_out*]
+
+# test_mode is a static mode pin, held at 0 in func and at 1 in shift by the
+# sign-off modes. Timed as data at the functional period it sent repair
+# after a path that no mode has, through the reset bypass into every
+# register (-23.6 ps after routing in run P8).
+set_false_path -from [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# Repair aims under the cells' 320 ps limit, since the extracted wires of
+# the long scan enable net read up to 43 ps slower than the routed estimate
+# (runs P7 and P8).
+set_max_transition 250 [current_design]
 
 # ----------------------------------------------------------------------------
 # Reset

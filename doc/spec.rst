@@ -767,6 +767,21 @@ hold-buffer budget, and the read paths gain the same 50 ps. Every scheduled
 offset is at most 120 ps and is listed with the path it serves, outside the
 skew figures.
 
+The trees are built as follows. Each clock mux is placed at its pin with a
+repeater beside it. The clk_core clock then runs on a trunk of SLVT
+repeaters to the middle of its loads, where an H-tree of SLVT buffers starts,
+with leaves of up to 36 registers within 24 um. The clk_core registers are
+not clock gated, since a gate stands one branch delay ahead of its
+registers and that delay is lost on every enable path. Each clk_rxN tree
+drives its input registers and the partition pin from the pin's repeater.
+Its FEC output registers, about 270 um north, hang on a branch of repeaters
+up the channel beside the partition. Delay buffers ahead of the early parts
+make the input registers, the output registers and the partition's
+internal registers (pin arrival plus the insertion that the partition's
+view gives) arrive together. Every SRAM clock pin is driven by a buffer of
+its own, taken from the tree net whose arrival gives the scheduled offset.
+The schedule is the file flow/offsets.tcl.
+
 10 Timing budgets
 =================
 

@@ -14,7 +14,9 @@ set db    [ord::get_db]
 # The last setup and slew misses are taken by moving cells on them to SLVT.
 # The kit's threshold flavours share one footprint and one set of pin
 # shapes, so no wire changes. A full reroute from the guides, tried first,
-# lost 34 ps of setup on the partition.
+# lost 34 ps of setup on the partition. Extraction drops the router's
+# minimum-area patches, so this session only chooses the swaps, and a
+# second one applies them to the routed database as it was written.
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -106,4 +108,9 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_drv.rp
 source $flow_dir/report.tcl
 stage_report eco
 
-write_db $build_dir/eco.odb
+set swaps [open $build_dir/eco_swaps.txt w]
+foreach name [lsort [dict keys $swapped]] {
+    puts $swaps [list $name [[[$block findInst $name] getMaster] getName]]
+}
+close $swaps
+exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr

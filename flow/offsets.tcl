@@ -6,7 +6,8 @@
 # inputs, so that the 50 ps input hold of the macro is met by the tree and
 # not by hold buffers. The read paths gain the same time. An offset is the
 # pin's arrival less the mean arrival at its clock's registers, in ps at the
-# slow corner, and no offset may exceed 120 ps.
+# slow corner, and no offset may exceed 120 ps. Each pin is driven by a
+# buffer of its own, hung on the tree net that gives its offset.
 
 # ----------------------------------------------------------------------------
 # Schedule
