@@ -64,10 +64,10 @@ still open.
 |       | have no site, and the end strips of 14.5 um  |          | and trunks. Channels of 7 um and end |                        |                            |
 |       | exceed the channel limit.                    |          | strips of 7.5 um.                    |                        |                            |
 +-------+----------------------------------------------+----------+--------------------------------------+------------------------+----------------------------+
-| R8    | About 1,000 macro input pins each need 50 ps | medium   | Macro clock pins on the register     | hold-buffer and offset | open: needs the clock tree |
-|       | of hold. With the macro clock 20 to 40 ps    |          | tree, about 50 ps early as listed    | scripts                | and a full sign-off run    |
-|       | late this costs 4 to 5 buffers a pin, 15 to  |          | scheduled offsets. Unused bits tied. |                        |                            |
-|       | 19% of the top's cell area against 10%.      |          | Capture write hold fixed inside the  |                        |                            |
+| R8    | About 1,000 macro input pins each need 50 ps | medium   | Macro clock pins on the register     | hold-buffer and offset | pass for the hold budget:  |
+|       | of hold. With the macro clock 20 to 40 ps    |          | tree, about 50 ps early as listed    | scripts                | 2.2% of cell area (T6f);   |
+|       | late this costs 4 to 5 buffers a pin, 15 to  |          | scheduled offsets. Unused bits tied. |                        | 14 of 26 offsets off their |
+|       | 19% of the top's cell area against 10%.      |          | Capture write hold fixed inside the  |                        | schedule, in pending       |
 |       |                                              |          | partition by a minimum output delay. |                        |                            |
 +-------+----------------------------------------------+----------+--------------------------------------+------------------------+----------------------------+
 | R9    | set_max_delay -datapath_only is rejected by  | medium   | set_max_delay -ignore_clock_latency  | signoff --early in CI  | pass: signoff --early in   |
@@ -80,17 +80,17 @@ still open.
 |       | the pins are reachable only in the wrong     |          |                                      |                        |                            |
 |       | direction.                                   |          |                                      |                        |                            |
 +-------+----------------------------------------------+----------+--------------------------------------+------------------------+----------------------------+
-| R11   | Port budgets are measured from the top's own | high     | Symbol I/O registers at the top next | sign-off timing, func  | open: needs the clock tree |
-|       | registers. With only partition registers     |          | to their pins, on a clk_rxN tree     |                        | and a full sign-off run    |
-|       | behind the symbol ports the budget falls     |          | balanced to the partition. Latency   |                        |                            |
-|       | back to the ideal edge, and input hold       |          | stays 3 cycles.                      |                        |                            |
+| R11   | Port budgets are measured from the top's own | high     | Symbol I/O registers at the top next | sign-off timing, func  | open: 8 input registers of |
+|       | registers. With only partition registers     |          | to their pins, on a clk_rxN tree     |                        | port 0 miss hold by 20 ps  |
+|       | behind the symbol ports the budget falls     |          | balanced to the partition. Latency   |                        | after routing (T6f), in    |
+|       | back to the ideal edge, and input hold       |          | stays 3 cycles.                      |                        | pending                    |
 |       | against a late capture clock needs some      |          |                                      |                        |                            |
 |       | 4,800 buffers.                               |          |                                      |                        |                            |
 +-------+----------------------------------------------+----------+--------------------------------------+------------------------+----------------------------+
-| R12   | In shift mode every domain runs on scan_clk  | medium   | Crossing exceptions written by       | sign-off timing, shift | open: needs the clock tree |
-|       | and the scan flops still check D. Crossing   |          | register.                            |                        | and a full sign-off run    |
-|       | exceptions written by clock pair then no     |          |                                      |                        |                            |
-|       | longer apply.                                |          |                                      |                        |                            |
+| R12   | In shift mode every domain runs on scan_clk  | medium   | Crossing exceptions written by       | sign-off timing, shift | pass for crossings (T6f);  |
+|       | and the scan flops still check D. Crossing   |          | register.                            |                        | shift hold misses from the |
+|       | exceptions written by clock pair then no     |          |                                      |                        | unbalanced scan clock are  |
+|       | longer apply.                                |          |                                      |                        | listed as pending          |
 +-------+----------------------------------------------+----------+--------------------------------------+------------------------+----------------------------+
 | S1    | A core reset arrives after a header is taken | high     | Reset aborts the packets on both     | nbic_top_tb            | pass: reset_core           |
 |       | and before its data word. After the release  |          | streams and the sender restarts at a | reset_core,            |                            |

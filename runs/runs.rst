@@ -24,8 +24,21 @@ T2     nbic_top   placement           -121.1       -1,588      n/a      n/a     
 T3     nbic_top   placement           -17.8        -66         n/a      n/a       n/a    6,137        picker, CORDIC, core registers
 T4     nbic_top   placement           -18.6        -20         n/a      n/a       n/a    6,131        I/O registers at their pins
 T5     nbic_top   clock tree          -102.5       -1,591      +5.0     0 (GR)    n/a    6,991        routed partition views
+P7     nbic_port  sign-off            -10.0        -10         +3.3     0         0      3,648        R13 netlist, first GDS
+P8     nbic_port  finish, extracted   -23.6 (flow) -851        +9.0     0         0      3,660        slew repair at GR, eco stage
+P9     nbic_port  sign-off            +7.9         0           +3.3     0         0      3,608        flow SDC, SLVT eco; PASS
+T6a    nbic_top   clock tree          n/a          n/a         n/a      n/a       n/a    n/a          tree experiments, gated
+T6b    nbic_top   clock tree          -38.6        -956        +4.6     n/a       n/a    7,629        no clock gates, SRAM pins on nets
+T6c    nbic_top   clock tree          -46.1        -996        +8.6     n/a       n/a    7,268        SRAM pins by own buffers
+T6d    nbic_top   clock tree          -40.1        -802        +6.9     n/a       n/a    7,244        leaves of 36 within 24 um
+T6e    nbic_top   clock tree          -40.1        -779        +6.9     n/a       n/a    7,071        clk_rx branches balanced
+T6f    nbic_top   sign-off            -3.0         -3          -20.0    0         0      7,025        routed, GDS; not signed off
 =====  =========  ==================  ===========  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
-ps slow). The records are in this folder, one per decision: slots.rst (P1,
-P2), partition_timing.rst (P2 to P6) and top_timing.rst (T1 to T5).
+ps slow). P7, P9 and T6f give sign-off's extracted figures, P8 the flow's
+own finish report. The T6 runs stopped after the clock tree stage, on the
+flow's placement estimate, except T6f, which went on to GDS. The records
+are in this folder, one per decision: slots.rst (P1, P2),
+partition_timing.rst (P2 to P6), top_timing.rst (T1 to T5), top_clock.rst
+(T6a to T6f) and partition_signoff.rst (P7 to P9).

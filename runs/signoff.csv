@@ -1,0 +1,14 @@
+name,figure,value
+nbic_port,cell_area_um2,3608.29
+nbic_port,core_area_um2,6305.56
+nbic_port,die_area_um2,6706.57
+nbic_port,excepted_endpoints,1132
+nbic_port,exceptions,10
+nbic_port,hold_slack_ns,0.003252
+nbic_port,max_delays_ns,1.841
+nbic_port,period_ns,0.9409
+nbic_port,power_mw,17.0297
+nbic_port,setup_slack_ns,0.00789
+nbic_port,synth_cells,25295
+nbic_port,timed_endpoints,8194
+nbic_port,wire_length_um,112196
