@@ -103,8 +103,8 @@ registers. This path is asynchronous and carries a written timing exception.
 6 Floorplan and pins
 ====================
 
-The die is planned at about 384 x 240 um (greylock-nbic Specification,
-section 9). The core PLL is placed in a keep-out of about 154 x 60 um, a
+The die is 447.6 x 279.7 um (planned at about 384 x 240 um in the
+greylock-nbic Specification, section 9; the partitions came out wider). The core PLL is placed in a keep-out of about 154 x 60 um, a
 tenth of the die area, centred on the north edge. With its 5 um halo the
 keep-out is closed to cells and signal routing on M1 to M7. The pins are
 placed by edge as listed below.
@@ -155,3 +155,27 @@ total               18                     38.0 mW
 
 The static IR-drop limit of 3% per rail is split between the levels,
 because their drops add. The partition is held to 1% and the top to 2%.
+The top is fed from micro-bumps on a 43.2 um checkerboard over its M9
+mesh, VDD and VSS alternating, 60 in all. Their positions are the feed
+points of signoff/nbic_top.power.toml, which make bumps writes from the
+top's power grid.
+
+9 Hand-off views
+================
+
+make signoff builds the views listed below under build/.
+
+======================================  ==========================================
+View                                    File
+======================================  ==========================================
+top GDS and routed database             nbic_top/final.gds, nbic_top/final.odb
+top netlist and parasitics              nbic_top/nbic_top.v, nbic_top/nbic_top.spef
+partition abstract                      nbic_port/abstract.lef
+partition timing views, one per corner  nbic_port/abstract_SS.lib, _TT.lib, _FF.lib
+partition GDS, netlist and parasitics   nbic_port/final.gds, nbic_port.v, nbic_port.spef
+constraints by mode                     constraints/nbic_top.func.sdc, nbic_top.shift.sdc
+offset schedule                         flow/offsets.tcl
+======================================  ==========================================
+
+Each partition timing view is written in a session with its corner alone
+loaded, from the constraints without the port driving cells.

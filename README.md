@@ -22,8 +22,10 @@ around the keep-out.
 The partition `nbic_port` is signed off: its whole `signoff run` (P9,
 revision c9c3bf8) ends in SIGNOFF PASS, and its own checks (scan shift,
 reset simulation, targets) pass. The top `nbic_top` is routed to GDS but is
-**not signed off**. Its whole sign-off run and the project's own checks
-leave the misses listed in signoff/pending, each with its figure and cause.
+**not signed off**. Its whole sign-off run (T6f) passes routing, DRC, LVS,
+power, the benches, coverage and gate-level simulation, and leaves timing,
+equivalence, IR drop and the other misses listed in signoff/pending, each
+with its figure and cause, as do the project's own checks.
 
 RTL freeze is declared at revision de10e7f (the fix of design review
 finding R13). From there on an RTL change needs a reason from a report, a
@@ -52,8 +54,8 @@ typical only.
 | Hold buffers | 8% partition, 10% top | 0.5%, 2.2% of cell area | P9, T6f |
 | SLVT share | at most 28% | 10.7%, 5.5% of cells | P9, T6f |
 | Plain channels | at most 10 um | 7.0 um | T6f |
-| Static IR drop | 1% partition, 2% top | 0.27% partition | P9 sign-off |
-| Routing | partition M1 to M6, top M1 to M7 | both routed, 0 router markers | P9, T6f |
+| Static IR drop | 1% partition, 2% top | 0.27% partition, 4.70% top (VDD) | P9, T6f sign-off |
+| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed; routing, DRC and LVS checks pass | P9, T6f sign-off |
 
 ## Verification
 
@@ -114,6 +116,12 @@ The misses of the top stand in signoff/pending. In short:
   (equivalence).
 - The partition view's LEF changed with the partition's last SLVT swaps
   (threshold layer obstructions), after the top was placed with it.
+- Static IR drop at the top is 4.70% on VDD against 2%, over most of the
+  die, so the top grid above the rails needs more straps or vias.
+- The RTL check pairs 20 registers (cordic_phase) whose next states differ
+  and leaves 46 RTL registers unpaired; synthesis against the final
+  netlist is equivalent, and the benches pass on the final netlist
+  (gate-level simulation). The cause is not yet analysed.
 - clk_core insertion is 370 ps against 350, and 13 clock pins in one leaf
   exceed the 60 ps clock slew at the typical corner.
 - The SRAM clock pins on clk_core came 16 to 24 ps ahead of their registers
