@@ -22,10 +22,11 @@ around the keep-out.
 The partition `nbic_port` is signed off: its whole `signoff run` (P9,
 revision c9c3bf8) ends in SIGNOFF PASS, and its own checks (scan shift,
 reset simulation, targets) pass. The top `nbic_top` is routed to GDS but is
-**not signed off**. Its whole sign-off run (T6f) passes routing, DRC, LVS,
-power, the benches, coverage and gate-level simulation, and leaves timing,
-equivalence, IR drop and the other misses listed in signoff/pending, each
-with its figure and cause, as do the project's own checks.
+**not signed off**. Its whole sign-off run (T6f, revision 8c518e2) ends
+in SIGNOFF OPEN: routing, DRC, LVS, power, the benches, coverage,
+gate-level simulation and the level check pass, and timing, equivalence,
+IR drop and the other misses stand in signoff/pending, each with its
+figure and cause, as do those of the project's own checks.
 
 RTL freeze is declared at revision de10e7f (the fix of design review
 finding R13). From there on an RTL change needs a reason from a report, a
