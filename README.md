@@ -22,7 +22,7 @@ around the keep-out.
 The partition `nbic_port` is signed off: its whole `signoff run` (P9,
 revision c9c3bf8) ends in SIGNOFF PASS, and its own checks (scan shift,
 reset simulation, targets) pass. The top `nbic_top` is routed to GDS but is
-**not signed off**. Its whole sign-off run (T6f, revision 8c518e2) ends
+**not signed off**. Its whole sign-off run (T6f, revision 7ef9daf) ends
 in SIGNOFF OPEN: routing, DRC, LVS, power, the benches, coverage,
 gate-level simulation and the level check pass, and timing, equivalence,
 IR drop and the other misses stand in signoff/pending, each with its
