@@ -119,10 +119,11 @@ The misses of the top stand in signoff/pending. In short:
   (threshold layer obstructions), after the top was placed with it.
 - Static IR drop at the top is 4.70% on VDD against 2%, over most of the
   die, so the top grid above the rails needs more straps or vias.
-- The RTL check pairs 20 registers (cordic_phase) whose next states differ
-  and leaves 46 RTL registers unpaired; synthesis against the final
-  netlist is equivalent, and the benches pass on the final netlist
-  (gate-level simulation). The cause is not yet analysed.
+- The RTL check cannot pair some registers by name: after flattening,
+  flops carry the names of the wires they drive (the CORDIC's z[17:2]
+  appear as cordic_phase) or none. Synthesis against the final netlist is
+  equivalent, and the benches pass on the final netlist (gate-level
+  simulation).
 - clk_core insertion is 370 ps against 350, and 13 clock pins in one leaf
   exceed the 60 ps clock slew at the typical corner.
 - The SRAM clock pins on clk_core came 16 to 24 ps ahead of their registers
