@@ -143,6 +143,11 @@ on a rising clk_core edge at which valid and ready are both 1. The source
 holds the word and valid until it moves. The block does so on cfg_out, and
 the sender must do so on cfg_in.
 
+The block registers each word at the pins and handles it in the next cycle.
+cfg_in_ready is therefore 0 in the cycle after every word taken on cfg_in,
+and cfg_out_valid is 0 in the cycle after every word that moves on cfg_out,
+so each stream moves at most one word in two cycles.
+
 4.2 Requests
 ------------
 

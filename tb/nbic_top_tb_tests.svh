@@ -79,6 +79,21 @@
         wait_core(600);
     endtask
 
+    // Wait for a running sweep and give the count of completed ones
+    task automatic wait_sweep_running(output int unsigned count);
+        logic [31:0] status;
+        int unsigned polls = 0;
+        do begin
+            wait_core(poll_gap);
+            core_read(CORE_SWEEP_STATUS, status);
+            polls = polls + 1;
+            if (polls > 5000) begin
+                fail("no sweep starts with run = 1");
+            end
+        end while (!status[0]);
+        count = status[31:16];
+    endtask
+
     // ------------------------------------------------------------------------
     // workload
     // ------------------------------------------------------------------------
@@ -410,12 +425,19 @@
         latch_options();
         core_check(CORE_SWEEP_CTRL, 32'h1);
         wait_sweep_count(sweeps_done + 2, 100000);
+
+        // The request must be written inside one sweep, which the equal
+        // counts before and after show. It is held until the next start, so
+        // exactly one more sweep follows the running one after run = 0.
+        wait_sweep_running(count);
         core_write(CORE_SWEEP_CTRL, 32'h3);
+        core_check(CORE_SWEEP_STATUS, {16'(count), 16'h1});
         core_check(CORE_SWEEP_CTRL, 32'h1);
         stop_sweeps();
-        read_sweep_count(count);
+        wait_sweep_count(count + 2, 100000);
+        sweeps_done = count + 2;
         wait_core(3000);
-        core_check(CORE_SWEEP_STATUS, {16'(count), 16'h0});
+        core_check(CORE_SWEEP_STATUS, {16'(count + 2), 16'h0});
         check_sweep(8'hFF, 8'h00);
         expect_offers_register(0, 0);
         core_check(CORE_HEADER_ERRORS, 32'd5);

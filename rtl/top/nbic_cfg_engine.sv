@@ -42,8 +42,11 @@ module nbic_cfg_engine
     packet_t     next_state;
     logic        ready_q;
     logic        valid_q;
+    logic        pin_in_move;
+    logic        pin_out_move;
     logic        word_in;
     logic        word_out;
+    logic [31:0] word_data;
     logic        synced;
     logic [3:0]  target;
     logic [7:0]  tag;
@@ -60,9 +63,9 @@ module nbic_cfg_engine
 
     // The raw reset masks only the pins; inside, the synchronous reset
     // already clears the packet state on the edge on which reset arrives.
-    assign word_in  = cfg_in_valid && ready_q;
-    assign word_out = valid_q && cfg_out_ready;
-    assign synced   = (cfg_in_data[31:24] == HEADER_SYNC);
+    assign pin_in_move  = cfg_in_valid && ready_q;
+    assign pin_out_move = valid_q && cfg_out_ready;
+    assign synced       = (word_data[31:24] == HEADER_SYNC);
 
     assign port    = target[2:0];
     assign to_port = !target[3];
@@ -78,7 +81,7 @@ module nbic_cfg_engine
         case (state)
             HEADER: begin
                 if (word_in && synced) begin
-                    next_state = cfg_in_data[23] ? DATA : EXECUTE;
+                    next_state = word_data[23] ? DATA : EXECUTE;
                 end
             end
             DATA: begin
@@ -104,28 +107,42 @@ module nbic_cfg_engine
         endcase
     end
 
+    // Each word is registered at the pins and handled in the next cycle, so
+    // ready and valid drop for one cycle after every word that moves. The
+    // pins then reach registers through two gates, inside the 500 ps budget
+    // with room for hold delay in shift.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            state   <= HEADER;
-            ready_q <= 1'b0;
-            valid_q <= 1'b0;
+            state    <= HEADER;
+            ready_q  <= 1'b0;
+            valid_q  <= 1'b0;
+            word_in  <= 1'b0;
+            word_out <= 1'b0;
         end else begin
-            state   <= next_state;
-            ready_q <= (next_state == HEADER) || (next_state == DATA);
-            valid_q <= (next_state == REPLY_HEADER) || (next_state == REPLY_DATA);
+            state    <= next_state;
+            ready_q  <= ((next_state == HEADER) || (next_state == DATA)) && !pin_in_move;
+            valid_q  <= ((next_state == REPLY_HEADER) || (next_state == REPLY_DATA)) && !pin_out_move;
+            word_in  <= pin_in_move;
+            word_out <= pin_out_move;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pin_in_move) begin
+            word_data <= cfg_in_data;
         end
     end
 
     // Header fields
     always_ff @(posedge clk) begin
         if ((state == HEADER) && word_in && synced) begin
-            request_write   <= cfg_in_data[23];
-            target          <= cfg_in_data[22:19];
-            tag             <= cfg_in_data[15:8];
-            request_address <= cfg_in_data[7:0];
+            request_write   <= word_data[23];
+            target          <= word_data[22:19];
+            tag             <= word_data[15:8];
+            request_address <= word_data[7:0];
             request_data    <= '0;
         end else if ((state == DATA) && word_in) begin
-            request_data <= cfg_in_data;
+            request_data <= word_data;
         end
     end
 
