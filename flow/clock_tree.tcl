@@ -319,6 +319,7 @@ proc hang_clock_pins {detached corner reach_um master_name buffer_ps} {
             }
 
             set name    clock_offset_$count
+            dict set ::offset_schedule $name [list $clock_name $offset_ps]
             set buffer  [odb::dbInst_create $block $master $name]
             set out_net [odb::dbNet_create $block ${name}_out]
             $out_net setSigType CLOCK
@@ -331,6 +332,102 @@ proc hang_clock_pins {detached corner reach_um master_name buffer_ps} {
             puts [format "hang %-28s by %-16s on %-44s target %6.1f ps" [iterm_name $iterm] $name [$best getName] $target]
         }
     }
+}
+
+# The first choice rests on arrivals read before any buffer went in, and
+# each hung buffer and its wire slow the net that it hangs on (run T9: the
+# bin power pins came 37 ps late at the end of the tree stage instead of
+# 20 ps early). Each round reads every offset on the finished tree and
+# moves a buffer that is more than 5 ps off to the net within reach that
+# makes up the difference, at 0.1 ps per um of wire. Moves also retime the
+# nets that they join, so the connections of the round with the smallest
+# worst error are kept at the end.
+proc correct_offsets {corner reach_um rounds} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach_um]
+    set best_worst 1e9
+    set best_nets [dict create]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set means [dict create]
+        dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+            set times {}
+            dict for {pin by_corner} $pins {
+                lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+            }
+            dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+
+        set errors [dict create]
+        set worst 0.0
+        dict for {name entry} $::offset_schedule {
+            lassign $entry clock_name offset_ps
+            set buffer [$block findInst $name]
+            set pin    [lindex [net_loads [[$buffer findITerm Y] getNet]] 0]
+            set error  [expr {[clock_arrival_ps [iterm_name $pin] $corner] - [dict get $means $clock_name] - $offset_ps}]
+            dict set errors $name $error
+            set worst [expr {max($worst, abs($error))}]
+        }
+        puts [format "offsets: round %d, worst error %.1f ps" $round $worst]
+        if {$worst < $best_worst} {
+            set best_worst $worst
+            set best_nets [dict create]
+            dict for {name error} $errors {
+                dict set best_nets $name [[[$block findInst $name] findITerm A] getNet]
+            }
+        }
+        if {$round == $rounds} break
+
+        set taps [dict create]
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]] && ![string match clock_trunk_* [$inst getName]]
+                && ![string match clock_branch_* [$inst getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} continue
+            set arrival [clock_arrival_ps [iterm_name $output] $corner]
+            if {$arrival eq ""} continue
+            dict lappend taps [clock_of_pin [iterm_name $output]] [list [$output getNet] {*}[$inst getLocation] $arrival]
+        }
+
+        set moved 0
+        dict for {name error} $errors {
+            if {abs($error) <= 5.0} continue
+            set buffer [$block findInst $name]
+            set input  [$buffer findITerm A]
+            set clock_name [lindex [dict get $::offset_schedule $name] 0]
+            set wanted [expr {[clock_arrival_ps [iterm_name $input] $corner] - $error}]
+            lassign [$buffer getLocation] x y
+            set best ""
+            set best_error [expr {abs($error)}]
+            foreach tap [dict get $taps $clock_name] {
+                lassign $tap net tap_x tap_y arrival
+                set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+                if {$distance > $reach} continue
+                set miss [expr {abs($arrival + 0.1 * [ord::dbu_to_microns $distance] - $wanted)}]
+                if {$miss < $best_error - 5.0} {
+                    set best $net
+                    set best_error $miss
+                }
+            }
+            if {$best ne "" && $best ne [$input getNet]} {
+                $input disconnect
+                $input connect $best
+                incr moved
+            }
+        }
+        puts "offsets: round $round, $moved buffers moved"
+        if {!$moved} break
+    }
+
+    dict for {name net} $best_nets {
+        set input [[$block findInst $name] findITerm A]
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "offsets: kept the connections with worst error %.1f ps" $best_worst]
 }
 
 # ----------------------------------------------------------------------------

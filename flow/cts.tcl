@@ -74,10 +74,12 @@ if {[info exists clock_trunks]} {
             dict set branches $prefix [list [$branch_net getName] [$tap_net getName]]
         }
     }
-    # A trunk net between repeaters runs up to 200 um around the keep-out.
-    # Double width and spacing take a third to a half of its wire delay
-    # (68 ps for the clk_core repeater at single width, run T7).
-    create_ndr -name clock_trunk -spacing {*2} -width {*2}
+    # A trunk net between repeaters runs up to 200 um around the keep-out,
+    # so it gets double spacing against coupling. Width stays single: the
+    # kit forbids M4 to M7 wires at an even multiple of the minimum width
+    # (M4.W.3, four markers on the clk_core trunk in run T9), and at three
+    # times the width a via no longer matches its wire (V3.M4.AUX.2).
+    create_ndr -name clock_trunk -spacing {*2}
     foreach net [$block getNets] {
         if {[string match clock_trunk_*_out [$net getName]] && [$net getName] ni $tree_nets} {
             assign_ndr -ndr clock_trunk -net [$net getName]
@@ -132,6 +134,50 @@ if {[info exists clock_tree_options]} {
 set_propagated_clock [all_clocks]
 puts "cts: tree [expr {[clock seconds] - $start}] s"
 
+# ----------------------------------------------------------------------------
+# Stray registers
+# ----------------------------------------------------------------------------
+# The builder can join a register that stands apart from every cluster
+# straight to an upper level of its tree, whose net also drives buffers. In run T9 it did so with
+# u_power0.chip_enable, 50 um from a level-4 buffer with 15 loads and as
+# far from any leaf, whose clock pin then reached 67.6 ps of slew at TT.
+# Such a register gets a leaf buffer of its own halfway along the wire,
+# which keeps it at the depth of the other leaves.
+if {[info exists stray_clock_buffer]} {
+    set strays 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]] || ![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set mixed 0
+        foreach iterm [net_loads $net] {
+            if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+                set mixed 1
+            }
+        }
+        if {!$mixed} continue
+        foreach iterm [net_loads $net] {
+            set sink [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {![string match SDF* $master] && ![string match DFF* $master]} continue
+            lassign [$inst getLocation] driver_x driver_y
+            lassign [$sink getLocation] x y
+            set name   clock_stray_$strays
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stray_clock_buffer] $name]
+            set out_net [odb::dbNet_create $block ${name}_out]
+            $out_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $out_net
+            $iterm disconnect
+            $iterm connect $out_net
+            $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+            $buffer setPlacementStatus PLACED
+            incr strays
+            puts [format "cts: %s on %s gets %s" [$sink getName] [$inst getName] $name]
+        }
+    }
+    puts "cts: $strays stray registers buffered"
+}
+
 # A level with stock trees gets a root buffer beside every clock pin, since
 # the builder leaves the wire from the pin to the mux unbuffered.
 if {![info exists clock_trunks]} {
@@ -179,6 +225,13 @@ if {[info exists scan_mux_pins]} {
     balance_scan_star $scan_clock_port $scan_mux_pins SS $branch_delay_buffer $branch_delay_ps scan_star
     detailed_placement
     estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Offset correction
+# ----------------------------------------------------------------------------
+if {[dict size $detached]} {
+    correct_offsets SS $offset_reach 3
 }
 
 # ----------------------------------------------------------------------------

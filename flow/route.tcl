@@ -5,6 +5,15 @@
 set corners {SS FF}
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/cts.odb
+
+# Shift-mode hold first, in a session with the shift constraints
+source [file join [file dirname [file normalize [info script]]] settings $::env(LEVEL).tcl]
+if {[info exists shift_sdc]} {
+    set ::env(SHIFT_SDC) $shift_sdc
+    exec openroad -no_init -no_splash -exit [file join [file dirname [file normalize [info script]]] shift_hold.tcl] \
+        >@ stdout 2>@ stderr
+    set stage_input $::env(BUILD_DIR)/shift_hold.odb
+}
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set_propagated_clock [all_clocks]

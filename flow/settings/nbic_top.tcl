@@ -102,6 +102,9 @@ set clock_tree_options {
        -sink_clustering_size 36 -sink_clustering_max_diameter 24 -obstruction_aware}
 }
 
+# Leaf buffer of a register that the tree builder joined to an upper level
+set stray_clock_buffer     BUFx12_ASAP7_75t_SL
+
 # An SRAM clock pin is hung by a buffer of its own (about 25 ps) on a tree
 # net within this distance (um).
 set offset_reach           120
@@ -143,6 +146,11 @@ set bump_pad   16.0
 # ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
+# Constraints whose hold is repaired in a session of its own ahead of the
+# functional repair at global route, and the margin (ps) of that repair
+set shift_sdc          constraints/nbic_top.shift.sdc
+set shift_hold_margin  45
+
 # Slew and capacitance margin (%) of the repair at global route
 set route_slew_margin 20
 

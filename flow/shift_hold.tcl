@@ -1,0 +1,52 @@
+# ============================================================================
+# shift_hold.tcl    Hold repair at the scan shift constraints
+# ============================================================================
+
+# The flow constraints time the functional clocks only. In shift every
+# domain takes scan_clk through its mux after the star, and the ports are
+# held to scan_clk's mean arrival, which lies in the clk_core tree. The
+# rx registers then come up to 170 ps ahead of that mean at FF, and the
+# derates act on some 0.9 ns of insertion, so port paths miss hold there
+# that the functional repair never sees (run T9: 601 endpoints). This
+# session repairs them and hands the result to the route stage, whose
+# functional repair follows. The placement estimate serves here, since on
+# the global routing estimate the resizer reroutes each buffer's nets and
+# had not finished its first pass after ten minutes. The estimate reads
+# shift hold about 40 ps better than the routed database (run T9: -43.7 ps
+# on the tree stage's database, -82.8 ps at sign-off), so the repair keeps
+# a margin of its own.
+set corners {SS FF}
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/cts.odb
+set sdc_file $::env(SHIFT_SDC)
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Shift hold
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+puts [format "shift_hold: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_tns -min
+
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_pct
+puts [format "shift_hold: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+detailed_placement
+check_placement
+
+# Hold buffers of this session, for the hold-buffer figure
+set block [ord::get_db_block]
+set count 0
+set area  0.0
+foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        incr count
+    }
+}
+puts [format "shift_hold: %d hold buffers in the design, %.1f um2" $count $area]
+
+write_db $build_dir/shift_hold.odb
