@@ -341,11 +341,11 @@ proc hang_clock_pins {detached corner reach_um master_name buffer_ps} {
 # moves a buffer that is more than 5 ps off to the net within reach that
 # makes up the difference, at 0.1 ps per um of wire. Moves also retime the
 # nets that they join, so the connections of the round with the smallest
-# worst error are kept at the end.
+# sum of errors are kept at the end.
 proc correct_offsets {corner reach_um rounds} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu $reach_um]
-    set best_worst 1e9
+    set best_total 1e9
     set best_nets [dict create]
     for {set round 0} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
@@ -360,6 +360,7 @@ proc correct_offsets {corner reach_um rounds} {
 
         set errors [dict create]
         set worst 0.0
+        set total 0.0
         dict for {name entry} $::offset_schedule {
             lassign $entry clock_name offset_ps
             set buffer [$block findInst $name]
@@ -367,10 +368,13 @@ proc correct_offsets {corner reach_um rounds} {
             set error  [expr {[clock_arrival_ps [iterm_name $pin] $corner] - [dict get $means $clock_name] - $offset_ps}]
             dict set errors $name $error
             set worst [expr {max($worst, abs($error))}]
+            set total [expr {$total + abs($error)}]
+            puts [format "offsets: %-16s %-26s on %-44s %6.1f ps off" $name [iterm_name $pin] \
+                [[[$buffer findITerm A] getNet] getName] $error]
         }
-        puts [format "offsets: round %d, worst error %.1f ps" $round $worst]
-        if {$worst < $best_worst} {
-            set best_worst $worst
+        puts [format "offsets: round %d, worst error %.1f ps, sum %.1f ps" $round $worst $total]
+        if {$total < $best_total} {
+            set best_total $total
             set best_nets [dict create]
             dict for {name error} $errors {
                 dict set best_nets $name [[[$block findInst $name] findITerm A] getNet]
@@ -427,7 +431,7 @@ proc correct_offsets {corner reach_um rounds} {
         }
     }
     estimate_parasitics -placement
-    puts [format "offsets: kept the connections with worst error %.1f ps" $best_worst]
+    puts [format "offsets: kept the connections with a sum of errors of %.1f ps" $best_total]
 }
 
 # ----------------------------------------------------------------------------
