@@ -14,7 +14,8 @@ were found in a second check of the corrected plan, and their fixes are part
 of the greylock-nbic Specification and the greylock-nbic Interface
 Specification. R13 to R15 were found later, while the RTL, the reference
 model and the testbenches were built. C1 to C3 were found when the
-documents were checked against the built design.
+documents were checked against the built design, and C4 and C5 in the
+sign-off reports of run T9.
 
 The findings are listed below. A test is named by its testbench and test
 name (nbic_top_tb selects a test with +test=NAME), and a run by its name in
@@ -187,4 +188,23 @@ caf8f62.
 |       | being added, and R7 and R10 were listed as   |          |                                      |                          |                                  |
 |       | covered in CI, which checks only the         |          |                                      |                          |                                  |
 |       | partition's floorplan.                       |          |                                      |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C4    | The header decode from cfg_in_data to the    | high     | The engine registers each word at    | nbic_top_tb (every test  | open: run T11 not yet judged     |
+|       | packet state misses setup by 38.6 ps at func |          | the pins and handles it in the next  | sends packets), run T11  |                                  |
+|       | SS in run T9 (17 endpoints into              |          | cycle. cfg_in_ready and              | (slack)                  |                                  |
+|       | u_cfg_engine). The 500 ps input budget       |          | cfg_out_valid are 0 for a cycle      |                          |                                  |
+|       | leaves 383 ps for the decode at the west     |          | after each word that moves, so each  |                          |                                  |
+|       | pins, a 150 um wire and ten gates, and the   |          | stream moves at most one word in two |                          |                                  |
+|       | capture registers sit within 13 ps of the    |          | cycles (greylock-nbic Interface      |                          |                                  |
+|       | clk_core mean, so no clock skew takes it.    |          | Specification, section 4.1).         |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C5    | Hold in shift mode misses by 61.6 ps at SS   | high     | The route stage first repairs hold   | run T11 (slack, flat     | open: run T11 not yet judged     |
+|       | (raw resets and symbol inputs into clk_core  |          | in a session of its own with the     | timing)                  |                                  |
+|       | and rx registers) and by 82.8 ps at FF       |          | shift constraints and a 45 ps        |                          |                                  |
+|       | (outputs of the rx registers) in run T9. The |          | margin, since that session uses the  |                          |                                  |
+|       | flow repaired hold at the functional clocks  |          | placement estimate.                  |                          |                                  |
+|       | only, while in shift the ports are held to   |          |                                      |                          |                                  |
+|       | scan_clk's mean arrival in the clk_core      |          |                                      |                          |                                  |
+|       | tree, which the rx registers lead by up to   |          |                                      |                          |                                  |
+|       | 170 ps at FF.                                |          |                                      |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
