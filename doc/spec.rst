@@ -801,6 +801,14 @@ scan ports in shift          4.0 ns at 10 ns   5.97 ns
 crossings                    none              0.941 ns max delay
 ===========================  ================  ==================
 
+The configuration engine registers every word at the pins and decodes it
+in the next cycle, so the 0.411 ns of the cfg inputs hold only the handshake
+gate and the register setup. In shift the ports are counted from the mean
+scan_clk arrival, which lies in the clk_core tree, after about 0.9 ns of
+insertion through the scan clock star. The 5% derates on that insertion
+make port hold in shift tighter than in functional mode, so the flow
+repairs hold with the shift constraints as well.
+
 The state macro read path is the tightest internal path. Read data takes
 218 ps, 240 ps with the 10% derate. With the 50 ps offset of the macro clock,
 0.941 - 0.030 - 0.240 + 0.050 = 0.721 ns remain for the wire, the clear mux
