@@ -13,8 +13,11 @@
 # the global routing estimate the resizer reroutes each buffer's nets and
 # had not finished its first pass after ten minutes. The estimate reads
 # shift hold about 40 ps better than the routed database (run T9: -43.7 ps
-# on the tree stage's database, -82.8 ps at sign-off), so the repair keeps
-# a margin of its own.
+# on the tree stage's database, -82.8 ps at sign-off). A plain margin of
+# 45 ps put 13,700 buffers on internal paths as well, so the margin is
+# taken as a wider derate on clock paths instead. Reconvergence credit
+# cancels it on the common clock path of a register pair, while a port
+# path, timed from the reference register's arrival, takes it in full.
 set corners {SS FF}
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/cts.odb
@@ -22,6 +25,10 @@ set sdc_file $::env(SHIFT_SDC)
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set_propagated_clock [all_clocks]
+set_timing_derate -clock -early [expr {0.95 - $shift_clock_derate}] -cell_delay
+set_timing_derate -clock -late  [expr {1.05 + $shift_clock_derate}] -cell_delay
+set_timing_derate -clock -early [expr {0.95 - $shift_clock_derate}] -net_delay
+set_timing_derate -clock -late  [expr {1.05 + $shift_clock_derate}] -net_delay
 
 # ----------------------------------------------------------------------------
 # Shift hold
@@ -30,7 +37,7 @@ estimate_parasitics -placement
 puts [format "shift_hold: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns -min
 
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_pct
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 puts [format "shift_hold: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 detailed_placement

@@ -147,9 +147,11 @@ set bump_pad   16.0
 # Routed repair
 # ----------------------------------------------------------------------------
 # Constraints whose hold is repaired in a session of its own ahead of the
-# functional repair at global route, and the margin (ps) of that repair
+# functional repair at global route, and the derate added to clock paths
+# there. On T9's tree 0.025 gave 36 ps more at the worst port path (1,496
+# endpoints, 2,967 buffers).
 set shift_sdc          constraints/nbic_top.shift.sdc
-set shift_hold_margin  45
+set shift_clock_derate 0.025
 
 # Slew and capacitance margin (%) of the repair at global route
 set route_slew_margin 20
