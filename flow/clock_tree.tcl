@@ -434,6 +434,46 @@ proc correct_offsets {corner reach_um rounds} {
     puts [format "offsets: kept the connections with a sum of errors of %.1f ps" $best_total]
 }
 
+# A pin that stays early beyond the tolerance has no later net within
+# reach (run T11: capture buffer 3's write clock, 49 ps early, whose later
+# branch repeaters stand 175 um away). Delay buffers go in ahead of its
+# offset buffer, one for each step of the error.
+proc delay_early_offsets {corner master_name step_ps tolerance_ps} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set means [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set times {}
+        dict for {pin by_corner} $pins {
+            lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+        }
+        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    dict for {name entry} $::offset_schedule {
+        lassign $entry clock_name offset_ps
+        set buffer [$block findInst $name]
+        set input  [$buffer findITerm A]
+        set pin    [lindex [net_loads [[$buffer findITerm Y] getNet]] 0]
+        set error  [expr {[clock_arrival_ps [iterm_name $pin] $corner] - [dict get $means $clock_name] - $offset_ps}]
+        if {$error >= -$tolerance_ps / 2.0} continue
+        set count [expr {int(round(-$error / $step_ps))}]
+        set net [$input getNet]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set delay   [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_delay_$stage]
+            set out_net [odb::dbNet_create $block ${name}_delay_${stage}_out]
+            $out_net setSigType CLOCK
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $out_net
+            $delay setLocation {*}[$buffer getLocation]
+            $delay setPlacementStatus PLACED
+            set net $out_net
+        }
+        $input disconnect
+        $input connect $net
+        puts [format "offsets: %s on %s %.1f ps early, %d delay buffers" $name [iterm_name $pin] [expr {-$error}] $count]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Far register groups
 # ----------------------------------------------------------------------------
