@@ -277,3 +277,9 @@ foreach name [lsort [dict keys $swapped]] {
 }
 close $swaps
 exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr
+
+# Shift-mode hold, in a session with the shift constraints
+if {[info exists shift_sdc]} {
+    set ::env(SHIFT_SDC) $shift_sdc
+    exec openroad -no_init -no_splash -exit $flow_dir/eco_shift.tcl >@ stdout 2>@ stderr
+}
