@@ -189,21 +189,21 @@ caf8f62.
 |       | covered in CI, which checks only the         |          |                                      |                          |                                  |
 |       | partition's floorplan.                       |          |                                      |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C4    | The header decode from cfg_in_data to the    | high     | The engine registers each word at    | nbic_top_tb (every test  | open: run T11 not yet judged     |
-|       | packet state misses setup by 38.6 ps at func |          | the pins and handles it in the next  | sends packets), run T11  |                                  |
-|       | SS in run T9 (17 endpoints into              |          | cycle. cfg_in_ready and              | (slack)                  |                                  |
+| C4    | The header decode from cfg_in_data to the    | high     | The engine registers each word at    | nbic_top_tb (every test  | fixed: func setup +5.8 ps at SS  |
+|       | packet state misses setup by 38.6 ps at func |          | the pins and handles it in the next  | sends packets), run T11  | in run T11, and nbic_top_tb      |
+|       | SS in run T9 (17 endpoints into              |          | cycle. cfg_in_ready and              | (slack)                  | passes                           |
 |       | u_cfg_engine). The 500 ps input budget       |          | cfg_out_valid are 0 for a cycle      |                          |                                  |
 |       | leaves 383 ps for the decode at the west     |          | after each word that moves, so each  |                          |                                  |
 |       | pins, a 150 um wire and ten gates, and the   |          | stream moves at most one word in two |                          |                                  |
 |       | capture registers sit within 13 ps of the    |          | cycles (greylock-nbic Interface      |                          |                                  |
 |       | clk_core mean, so no clock skew takes it.    |          | Specification, section 4.1).         |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C5    | Hold in shift mode misses by 61.6 ps at SS   | high     | The route stage first repairs hold   | run T11 (slack, flat     | open: run T11 not yet judged     |
-|       | (raw resets and symbol inputs into clk_core  |          | in a session of its own with the     | timing)                  |                                  |
-|       | and rx registers) and by 82.8 ps at FF       |          | shift constraints and a 45 ps        |                          |                                  |
-|       | (outputs of the rx registers) in run T9. The |          | margin, since that session uses the  |                          |                                  |
-|       | flow repaired hold at the functional clocks  |          | placement estimate.                  |                          |                                  |
-|       | only, while in shift the ports are held to   |          |                                      |                          |                                  |
+| C5    | Hold in shift mode misses by 61.6 ps at SS   | high     | The route stage first repairs hold   | run T11 (slack, flat     | open: run T11 misses by 20.0 ps  |
+|       | (raw resets and symbol inputs into clk_core  |          | in a session of its own with the     | timing)                  | at SS (11 port paths, most into  |
+|       | and rx registers) and by 82.8 ps at FF       |          | shift constraints, with a 2.5% wider |                          | partition pins) and 15.5 ps at   |
+|       | (outputs of the rx registers) in run T9. The |          | derate on clock paths as margin,     |                          | FF (one scan input), see         |
+|       | flow repaired hold at the functional clocks  |          | since that session uses the          |                          | signoff/pending                  |
+|       | only, while in shift the ports are held to   |          | placement estimate.                  |                          |                                  |
 |       | scan_clk's mean arrival in the clk_core      |          |                                      |                          |                                  |
 |       | tree, which the rx registers lead by up to   |          |                                      |                          |                                  |
 |       | 170 ps at FF.                                |          |                                      |                          |                                  |

@@ -38,16 +38,18 @@ T8     nbic_top   sign-off, stopped   -38.5         n/a         -82.6    0      
 T9     nbic_top   sign-off            -38.6         -127        -82.8    0         4      6,704        clean run f9e184a
 T9e    nbic_top   sign-off            -38.6         -125        -82.8    0         n/a    6,704        eco of 952229a on T9
 T10    nbic_top   detailed route      -43.7 (GR)    -2,512      +3.5     0         15     n/a          star as clock nets; stopped
+T11    nbic_top   sign-off            +5.8          0           -20.0    0         0      6,886        clean run 5ed048e
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
-The hold figure of P5 is the worse of its two corne rs (+9.1 ps fast, +25.4
-ps slow). P7, P9 and T6f give sign-off's extracted  figures, P8 the flow's
-own finish report. The T6 runs stopped after the cl ock tree stage, on the
-flow's placement estimate, except T6f, which went o n to GDS. The records
-are in this folder, one per decision: slots.rst (P1 , P2),
-partition_timing.rst (P2 to P6), top_timing.rst (T1  to T5), top_clock.rst
-(T6a to T6f), partition_signoff.rst (P7 to P9) and  top_closure.rst (T7 to
-T10). T8 and T9 rebuilt the partition from a clean  checkout, identical to
-P9. The hold figures of T8 to T9e are the worst ove r both modes (shift
-output hold at FF), and the DRC count of T9 is that  of the deck's sampled
-windows. T10's hold figure is the flow's at global  route.
+The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
+ps slow). P7, P9, T6f, T9 and T11 give sign-off's extracted figures, P8 the
+flow's own finish report. The T6 runs stopped after the clock tree stage,
+on the flow's placement estimate, except T6f, which went on to GDS. The
+records are in this folder, one per decision: slots.rst (P1, P2),
+partition_timing.rst (P2 to P6), top_timing.rst (T1 to T5), top_clock.rst
+(T6a to T6f), partition_signoff.rst (P7 to P9) and top_closure.rst (T7 to
+T11e). T8, T9 and T11 rebuilt the partition from a clean checkout,
+identical to P9. The hold figures of T8 to T11e are the worst over both
+modes (shift output hold at FF for T8 to T9e, shift input hold at SS for
+T11), and the DRC count of T9 is that of the deck's sampled windows. T10's
+hold figure is the flow's at global route.

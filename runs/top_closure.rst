@@ -251,3 +251,85 @@ checks (flat timing, targets) were not run.
 The concurrent-request tests added to the top bench after T9 (revision
 488a1b8) passed sign-off's bench check and the bench of T9e's sign-off run,
 and were not part of T9's mutant and coverage runs.
+
+13 Run T11
+==========
+
+T11 is a make signoff from a clean checkout with an empty build folder. It
+was started at revision bc597da and the checkout was brought to a5e50f0
+and then 5ed048e while the partition was building and before the top's
+first stage, so the top was built from 5ed048e throughout. The partition's
+stages are the same in all three, and it came out identical to P9 and T9.
+The partition ends in SIGNOFF PASS (27 checks). The top ends in SIGNOFF
+FAIL with 24 checks passed: DRC and clocks pass and fail only on the rows
+for them that revision 5ed048e still carried, the record check failed on
+T9's figures, and slack and mutants are open. T11 carries one fix for each
+class that T9 missed.
+
+Configuration setup (C4). The configuration engine registers each word at
+the pins and decodes it in the next cycle, so the pins reach registers
+through the handshake gate only. cfg_in_ready and cfg_out_valid fall for
+one cycle after every word that moves. The top bench's single-request
+check had relied on the old access timing and now waits for a running
+sweep first.
+
+Shift hold (C5). The route stage first runs a session of its own with the
+shift constraints, which repairs hold before the functional repair at
+global route. That session times on the placement estimate, which read
+T9's worst shift path about 40 ps better than sign-off did. A plain 45 ps
+margin on a scratch copy of T9's tree put 13,724 buffers on internal paths
+as well and still ended at -30 ps, so the margin is a 2.5% wider derate on
+clock paths, which port paths take in full and register pairs lose on
+their common clock path. In T11 it took 1,523 endpoints with 3,079
+buffers::
+
+    shift_hold: before, setup 338.9 ps, hold -89.0 ps
+    shift_hold: after, setup 338.9 ps, hold 15.0 ps
+
+DRC. The clk_core trunk rule keeps double spacing at single width, since
+the kit forbids M4 to M7 wires at an even multiple of the minimum width
+and a wider wire breaks the via width rules.
+
+Clock slew. A register that the tree builder joins to a net that also
+drives tree buffers gets a leaf buffer of its own, halfway along its wire
+(two registers in T11, u_power0.chip_enable among them).
+
+Offsets. Once the tree is complete, each offset buffer moves to the tree
+net within reach that makes up its error, over three rounds, and the round
+with the smallest sum of errors is kept (739 to 361 ps over the 26 pins in
+T11). The figures of T9 and T11 are compared below.
+
+==================================  =============================  =============================
+Item                                T9                             T11
+==================================  =============================  =============================
+Setup, func SS                      -38.6 ps (17 endpoints)        +5.8 ps
+Hold, func SS / TT / FF             +9.9 / -2.0 / -10.6 ps         +28.4 / +16.8 / +3.5 ps
+Hold, shift SS                      -61.6 ps (111 endpoints)       -20.0 ps (11 endpoints)
+Hold, shift TT                      -61.2 ps                       -6.9 ps (3 endpoints)
+Hold, shift FF                      -82.8 ps (output, 378 of 470)  -15.5 ps (1 endpoint)
+Clock slew, TT                      67.6 ps (1 pin)                51.9 ps
+DRC                                 4 (M4.W.3)                     0
+Cell area                           6,703.7 um2                    6,886.4 um2
+Static IR drop, VDD                 1.37%                          1.37%
+Top mutants                         25 of 30                       25 of 30
+==================================  =============================  =============================
+
+The shift misses left are port paths into the rst_rx_n and scan_in pins of
+partitions 0, 1 and 6 and one equalizer input at SS (11 endpoints), three of
+them at TT, and one core scan input at FF. The
+session before routing took them to +15 ps in its own timing, and the
+flow's timing of the routed database still reads rst_rx0_n at -8.4 ps. The
+rest of the gap to sign-off's -20.0 ps is the reference of the port
+budgets, the register nearest the mean scan_clk arrival, which is not the
+same register in the two sessions::
+
+    flow:      reference g_engine[0].u_goertzel.offset[10]/CLK       853.0 ps
+    sign-off:  reference g_engine[0].u_picker_front.entry[47]/CLK    841.5 ps
+    rst_rx0_n to u_port0/rst_rx_n    arrival 950.6 ps, required 970.6 ps, slack -20.0 ps
+
+make signoff, once the top's sign-off had ended, went on to rebuild the
+partition's route stage for the first own check, because its stage hash
+had been written before the checkout moved to 5ed048e, which changed a file
+that the route stage lists (flow/shift_hold.tcl, which the partition does
+not use). It was stopped, and the own checks were run by hand in the same
+order with that hash file held as it was (make -o).
