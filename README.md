@@ -12,84 +12,85 @@ in the top `nbic_top`, together with 18 SRAM macros.
 
 ![nbic_top after routing](runs/nbic_top_final.png)
 
-The routed top of run T9: the eight partitions along the south edge, the
+The routed top of run T11: the eight partitions along the south edge, the
 capture buffers at their north ends, the engine state and bin power macros
 north-west and north-east of the PLL keep-out, and the clk_core logic
 around the keep-out.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0. Its figures come from run T9, a `make signoff` from a
-clean checkout of revision f9e184a with an empty build folder. **The
-release is not signed off.**
+This is release 1.1. Its figures come from run T11, a `make signoff` from a
+clean checkout of revision 5ed048e with an empty build folder (the
+checkout was moved from bc597da to 5ed048e while the partition built,
+before the top's first stage; see runs/top_closure.rst, section 13).
+**The release is not signed off.**
 
-- `nbic_port` is signed off: its whole sign-off run in T9 ends in SIGNOFF
-  PASS (27 checks passed), as do its own checks (scan shift, reset
-  simulation, targets).
-- `nbic_top` is routed to GDS with its hand-off views, but its sign-off run
-  in T9 ends in SIGNOFF FAIL, with the open items below. Its own checks
-  pass except the targets check (clk_core insertion, offset schedule) and
-  flat timing.
+- `nbic_port` is signed off: its whole sign-off run in T11 ends in SIGNOFF
+  PASS (27 checks passed), identical to T9, as do its own checks (scan
+  shift, reset simulation, targets).
+- `nbic_top` is routed to GDS with its hand-off views, and its sign-off run
+  in T11 ends in SIGNOFF FAIL with 24 checks passed. Functional setup and
+  hold, DRC, clock slew, LVS and IR drop now pass. DRC and clocks failed
+  only on pending rows that revision 5ed048e still carried (since
+  removed), and the record check on T9's figures (since replaced by T11's).
+  Slack is open on shift-mode hold at the ports (-20.0 ps at SS, -15.5 ps
+  at FF) and mutants on the tool row below. Of its own checks, scan shift,
+  the reset simulation and the macro pin probes pass, the targets check
+  fails on clk_core insertion and four offsets, and flat timing fails on
+  shift hold.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
-the SDC of both modes, for both levels) were written by make handoff in
-T9, and every Liberty model agrees with its level's own timing within 0.5
-ps. make handoff still fails, because its offset schedule lists the write
-clock of capture buffer 3 at -132.0 ps, beyond the 120 ps limit.
-`signoff run --release` on T9's build gives SIGNOFF PASS for nbic_port and
-SIGNOFF FAIL for nbic_top (20 checks passed). Its failed checks are the
-open items below (slack, clocks, DRC, mutants), four checks that pass but
-fail on pending rows that revision f9e184a still carried (equivalence, RTL
-check, macro views, IR drop), and the record check, whose figures were
-those of T6f. Both rows and figures have since been brought up to T9.
+the SDC of both modes, for both levels) and the offset schedule were
+written by make handoff in T11, which passes. Every Liberty model agrees
+with its level's own timing within 0.7 ps, and every offset lies within
+the 120 ps limit.
 
-Since T9, the eco stage takes back a setup swap that breaks hold
-(revision 952229a), and the top bench gained the concurrent-request tests
-(revision 488a1b8). Run again on T9's routed database, the eco stage gives
-T9e, whose sign-off reads func hold met at TT and -5.0 ps at FF (T9: -2.0
-and -10.6 ps), with the other figures as in T9. The run records are in runs/, the
-closure runs under "Runs T7 to T10: closure of the top's misses".
+Since T11, the eco stage swaps cells on failing shift port paths to a
+slower flavour (revision e107b69), and the tree stage puts delay buffers
+ahead of an offset buffer that stays early (revision 1608078, not yet in a
+whole run). The run records are in runs/, the closure runs under "Runs T7
+to T11: closure of the top's misses" in runs/top_closure.rst.
 
 ## Targets and results
 
 Timing figures are sign-off's, extracted, with 5% derates and 30 ps setup
 uncertainty, at the corner named. Figures that rest on the fakeram views
-are estimates, since those views are typical only. Run T9 is revision
-f9e184a.
+are estimates, since those views are typical only. Run T11 is revision
+5ed048e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sweep of all ports | at most 1,323,000 cycles | 1,310,939 cycles | T9, top bench workload |
-| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T9 |
-| Partition utilization | 57% | 57.8% | T9 |
-| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T9 |
-| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T9 |
-| Partition setup and hold, SS and FF | met | setup +7.9 ps, hold +3.3 ps (FF) | T9 |
-| Top setup, func | met | -38.6 ps at SS, 17 endpoints | T9 |
-| Top hold, func | met | +9.9 ps SS, -2.0 ps TT, -10.6 ps FF | T9 |
-| Top hold, shift | met | -61.6 ps SS; output hold -82.8 ps FF | T9 |
-| clk_core insertion, skew | 350 ps, 80 ps | 387.7 ps, 69.6 ps (SS) | T9, check_targets |
-| clk_rx insertion, skew | 595 ps, 100 ps | 290 to 328 ps, 29 to 32 ps (SS) | T9, check_targets |
-| Scheduled offsets | at most 120 ps, listed | 14 of 26 pins outside the schedule's tolerance, one at -132.0 ps | T9, check_targets |
-| Clock slew | 60 ps | 67.6 ps at TT on one pin | T9 |
-| Hold buffers | 8% partition, 10% top | 0.5%, 4.2% of cell area | T9 |
-| SLVT share | at most 28% | 10.7%, 6.1% of cells | T9 |
-| Plain channels | at most 10 um | 7.0 um | T9 floorplan check |
-| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top (VDD) | T9 |
-| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, LVS passes; top DRC 4 markers (M4.W.3) | T9 |
+| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T11, top bench workload |
+| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T11 |
+| Partition utilization | 57% | 57.8% | T11 |
+| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T11 |
+| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T11 |
+| Partition setup and hold, SS and FF | met | setup +7.9 ps, hold +3.3 ps (FF) | T11 |
+| Top setup, func | met | +5.8 ps at SS | T11 |
+| Top hold, func | met | +28.4 ps SS, +16.8 ps TT, +3.5 ps FF | T11 |
+| Top hold, shift | met | -20.0 ps SS (11 endpoints), -6.9 ps TT, -15.5 ps FF (1 endpoint) | T11 |
+| clk_core insertion, skew | 350 ps, 80 ps | 369.7 ps, 52.3 ps (SS) | T11, check_targets |
+| clk_rx insertion, skew | 595 ps, 100 ps | 291 to 321 ps, 29 to 32 ps (SS) | T11, check_targets |
+| Scheduled offsets | at most 120 ps, listed | 4 of 26 pins outside the schedule's tolerance, largest -113.1 ps | T11, check_targets |
+| Clock slew | 60 ps | 51.9 ps at TT | T11 |
+| Hold buffers | 8% partition, 10% top | 0.5%, 6.4% of cell area | T11 |
+| SLVT share | at most 28% | 10.7%, 5.3% of cells | T11 |
+| Plain channels | at most 10 um | 7.0 um | T11 floorplan check |
+| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top (VDD) | T11 |
+| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T11 |
 
 ## Verification
 
 | Check | Result | Run |
 |---|---|---|
-| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T9 |
-| nbic_top_tb (12 runs) | pass; 99.6% lines, 98.2% branches; mutants 25 of 30 (bar 26) | T9 |
-| gate-level simulation | both levels, synthesized and final netlists: pass | T9 |
-| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T9 |
+| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T11 |
+| nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T11 |
+| gate-level simulation | both levels, synthesized and final netlists: pass | T11 |
+| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T11 |
 | model check | MODEL PASS, with the large-tone acquisition case | make check on revision 4ac0a53 |
-| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T9 |
-| four-state reset simulation | both levels: no control output unknown after reset | T9 |
-| flat timing | run; misses as the top's slack (see the open items) | T9 |
+| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T11 |
+| four-state reset simulation | both levels: no control output unknown after reset | T11 |
+| flat timing | functional mode passes; shift hold -23.3 ps at SS, -15.5 ps at FF (see the open items) | T11 |
 
 ## Repository
 
@@ -127,31 +128,21 @@ PASS counts as signed off.
 
 ## Open items
 
-The open items of run T9 stand in signoff/pending, each with its figure and
+The open items of run T11 stand in signoff/pending, each with its figure and
 cause. In short:
 
-- Configuration input setup: 17 paths from cfg_in_data into the
-  configuration engine miss by up to 38.6 ps at SS. The 500 ps input budget
-  leaves too little for the header decode, the wire to the engine and its
-  next-state logic, and the engine's registers are already clocked at the
-  tree's mean. An input register stage at the pins, which adds a cycle to
-  the configuration stream, is needed and is not built.
-- Functional hold at FF: -10.6 ps on one scan path that the eco stage's
-  SLVT swap shortened. The eco stage now takes such swaps back (T9e: -5.0
-  ps at FF, on the state macro's write enable).
-- Shift-mode hold: -61.6 ps at SS on input paths and -82.8 ps of output
-  hold at FF. The shift clock reaches the registers after 0.92 ns, where
-  the derates spread it by about 90 ps, the star's LVT delay buffers do not
-  scale with the SLVT trees between corners, and the flow repairs no hold
-  at the shift constraints.
-- clk_core insertion is 387.7 ps against 350, and one register joined to
-  an upper tree net sees 67.6 ps of clock slew at TT against 60.
-- 14 of 26 SRAM clock pins lie outside their scheduled offsets, and the
-  write clock of capture buffer 3 arrives 132 ps ahead, beyond the 120 ps
-  limit.
-- DRC: four M4.W.3 markers on the clk_core trunk, whose non-default rule
-  doubles the width; the rule should double only the spacing.
+- Shift-mode hold at the ports: 11 endpoints miss by up to 20.0 ps at SS
+  (the rst_rx_n and scan_in pins of partitions 0, 1 and 6 from their top
+  pins, and one equalizer input) and one core scan input by 15.5 ps at FF.
+  The flow's shift repair before routing left them 15 ps in hand in its own
+  timing, which takes a different reference register for the port budgets
+  than sign-off does (853.0 against 841.5 ps at SS). The eco stage's swaps
+  to a slower flavour (T11e) gain only what the cells on these paths allow.
+- clk_core insertion is 369.7 ps against 350, after three trunk designs.
+- Four of 26 SRAM clock pins lie outside their scheduled offsets, all
+  within the 120 ps limit. Delay buffers for the early write clocks are in
+  the flow and not yet in a whole run.
 - Mutants: the top bench catches 25 of 30 (bar 26). Sign-off's analysis
   that sets aside survivors which change only macro pins does not finish on
-  this design, so the row is marked as a tool fault, and make probes stands
-  in for three of the five survivors.
+  this design, also with patience 4, so the row is marked as a tool fault,
+  and make probes stands in for three of the five survivors.
