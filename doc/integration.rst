@@ -9,17 +9,17 @@ greylock-nbic sits between the eight equalizers and the FEC decoders of the
 PHY. It takes five 10-bit soft symbols per clk_rxN cycle from each equalizer
 and returns them to the FEC decoder three cycles later with the tracked tones
 removed. Each port tracks one tone in this revision (PORT_INFO bits 3:0 give
-the count). A sweep of all eight ports takes 1,310,939 clk_core cycles
+the count). A sweep of all eight ports takes 1,310,945 clk_core cycles
 (1.234 ms) at the default settings, as the top testbench measured it in the
-sign-off of run T9. The block is configured in band over two 32-bit
+sign-off of run T11. The block is configured in band over two 32-bit
 valid/ready streams on clk_core. The ports and registers are specified in
 the greylock-nbic Interface Specification.
 
 The block is built at two levels. The port partition ``nbic_port`` is
 hardened once and placed eight times in the top ``nbic_top``. Both levels
-were built in run T9, a make signoff from a clean checkout of revision
-f9e184a. The partition came out identical to its earlier run P9 and is
-signed off. The top is routed to GDS but not signed off. Every figure below
+were built in run T11, a make signoff from a clean checkout of revision
+5ed048e. The partition came out identical to its earlier runs P9 and T9 and
+is signed off. The top is routed to GDS but not signed off. Every figure below
 names the run that produced it. Figures that rest on the typical-only views
 of the SRAM macros are marked as estimates.
 
@@ -31,9 +31,9 @@ The cell counts of both levels are listed below.
 =================  ================  =============  ========
 Level              Cells, synthesis  Cells, placed  Run
 =================  ================  =============  ========
-nbic_port (each)   25,295            28,509         T9
-nbic_top           41,017            48,269         T9
-all levels         243,377           276,341        T9
+nbic_port (each)   25,295            28,509         T11
+nbic_top           41,108            50,126         T11
+all levels         243,468           278,198        T11
 =================  ================  =============  ========
 
 The plan allowed about 18,000 cells for the top logic (greylock-nbic
@@ -78,8 +78,8 @@ total                                                   42,257  6,583
 2.1 Outline and keep-out
 ------------------------
 
-The die is 447.606 x 279.720 um with a core margin of 1.08 um (run T9). The
-eight partitions, 47.952 x 139.860 um each (run T9), stand in a row at
+The die is 447.606 x 279.720 um with a core margin of 1.08 um (run T11). The
+eight partitions, 47.952 x 139.860 um each (run T11), stand in a row at
 y = 8.1 um on a pitch of 54.96 um, with 7.0 um channels and 7.5 um end
 strips. The plan gave about 384 x 240 um (greylock-nbic Specification,
 section 9). The die is wider because each partition came out 47.952 um
@@ -87,7 +87,7 @@ wide instead of 40 um, and its height follows from the 1.6:1 outline.
 
 The core PLL is placed in a keep-out of 0.4 of the die width by 0.25 of its
 height, a tenth of the die area, at the middle of the north edge. The
-keep-out and its 5 um halo are listed below (run T9).
+keep-out and its 5 um halo are listed below (run T11).
 
 ==================  ====================  ====================  ==============
 Area                x (um)                y (um)                Size (um)
@@ -97,7 +97,7 @@ keep-out with halo  129.282 to 318.324    204.790 to 279.720    189.04 x 74.93
 ==================  ====================  ====================  ==============
 
 The area with its halo holds a placement blockage and routing obstructions
-on M1 to M7, and no cell lies in it (run T9). Only the block's M8 and M9
+on M1 to M7, and no cell lies in it (run T11). Only the block's M8 and M9
 supply mesh crosses it.
 
 2.2 Pins
@@ -107,7 +107,7 @@ The signal pins are placed on three edges at a pitch of 0.192 um, on M5 on
 the north and south edges and on M4 on the west edge. Bus bits run in
 ascending order from west to east, and on the west edge from south to
 north. The pins are listed below by edge in port order, with their extent
-along the edge in the routed top of run T9. The east edge carries no pin.
+along the edge in the routed top of run T11. The east edge carries no pin.
 
 =====  ========================================================  ====================  =====
 Edge   Pins, in order                                            Extent (um)           Layer
@@ -149,9 +149,9 @@ sign-off runs.
 =========  ================  ===============  ==========  ===========  ===========  =====
 Level      Signal routing    Layers used      Supply      Signal pins  Supply pins  Run
 =========  ================  ===============  ==========  ===========  ===========  =====
-nbic_port  M1 to M6          M2 to M6         M1, M2,     M5           M6           T9
+nbic_port  M1 to M6          M2 to M6         M1, M2,     M5           M6           T11
                                               M5, M6
-nbic_top   M1 to M7          M2 to M7         M1, M2,     M4, M5       M9           T9
+nbic_top   M1 to M7          M2 to M7         M1, M2,     M4, M5       M9           T11
                                               M5 to M9
 =========  ================  ===============  ==========  ===========  ===========  =====
 
@@ -159,15 +159,15 @@ M8 and M9 carry only the supply mesh of the top. The partitions own M5 and
 M6 within their outlines, and the top reaches their M6 supply pins from its
 M7 straps.
 
-In run T9 the rule deck found 4 markers of M4.W.3 in the windows of the top
-that it sampled, all on the clk_core trunk. The trunk nets carry a
-non-default rule of double width and spacing, and a vertical M4 segment of
-double width breaks that rule (the open items listed in the README).
+In run T11 the rule deck found no marker in the windows of the top that it
+sampled. The clk_core trunk nets carry a non-default rule of double spacing
+at single width. The double width of run T9 broke M4.W.3, which forbids a
+vertical M4 segment whose width is an even multiple of the minimum.
 
 2.4 Supply pins
 ---------------
 
-The block has one supply (VDD) and one ground (VSS). In run T9 they are
+The block has one supply (VDD) and one ground (VSS). In run T11 they are
 brought out as 82 and 83 vertical M9 straps of 1.6 um on a pitch of 5.4 um,
 which run the full core height (y = 1.071 to 278.649 um). The VSS straps
 stand 2 um west of the VDD straps. The chip connects to these straps from
@@ -180,7 +180,7 @@ above, as section 3.2 assumes.
 --------
 
 The top's grid runs from the M1 and M2 cell rails to the M8 and M9 mesh
-(flow/pdn/nbic_top.tcl). Its layers in run T9 are listed below.
+(flow/pdn/nbic_top.tcl). Its layers in run T11 are listed below.
 
 =====  ==========  ======  ==========  =========  ====================================
 Layer  Direction   Width   Spacing     Pitch      Use
@@ -230,12 +230,12 @@ the totals, are estimates, because the SRAM views are typical only.
 ==================  =====  ==============  ========  ========  ========  =====
 Instance            Count  Liberty (mW)    Fixed     Each      Total     Run
 ==================  =====  ==============  ========  ========  ========  =====
-fakeregfile_128x64  8      5.85            2.2       8.05      64.4      T9
-fakeram_256x64      2      3.01            3.0       6.01      12.0      T9
-fakeram7_256x32     8      2.99            1.8       4.79      38.3      T9
-nbic_port           8                                17.03     136.2     T9
-top cells                                                      21.6      T9
-block                                                          272.6     T9
+fakeregfile_128x64  8      5.85            2.2       8.05      64.4      T11
+fakeram_256x64      2      3.01            3.0       6.01      12.0      T11
+fakeram7_256x32     8      2.99            1.8       4.79      38.3      T11
+nbic_port           8                                17.03     136.2     T11
+top cells                                                      21.9      T11
+block                                                          272.8     T11
 ==================  =====  ==============  ========  ========  ========  =====
 
 3.4 IR drop
@@ -252,8 +252,8 @@ supply at which sign-off solves the grid. They rest on the power of section
 =========  ======  ================  ================  =====
 Level      Limit   VDD               VSS               Run
 =========  ======  ================  ================  =====
-nbic_port  1%      0.26% (1.79 mV)   0.27% (1.89 mV)   T9
-nbic_top   2%      1.37% (9.58 mV)   1.31% (9.16 mV)   T9
+nbic_port  1%      0.26% (1.79 mV)   0.27% (1.89 mV)   T11
+nbic_top   2%      1.37% (9.61 mV)   1.31% (9.18 mV)   T11
 sum        3%      1.63%             1.58%
 =========  ======  ================  ================  =====
 
@@ -274,7 +274,7 @@ asynchronous to clk_core and to each other, and the block needs no phase
 relation between them.
 
 ==========  ==========  ==========  ==========================  ============================
-Clock       Frequency   Tolerance   Source                      Pin (run T9)
+Clock       Frequency   Tolerance   Source                      Pin (run T11)
 ==========  ==========  ==========  ==========================  ============================
 clk_core    1.0625 GHz  none        core PLL                    north, x = 127.308 um
 clk_rxN     1.0625 GHz  +/-200 ppm  recovered clock of link N   south, in port N's group
@@ -291,7 +291,7 @@ and 420.828 um.
 
 Each clock mux is fixed beside its pin with a repeater, and the trees are
 built as the greylock-nbic Specification, section 9, describes. The trees
-measured on the routed top of run T9 with extracted parasitics are listed
+measured on the routed top of run T11 with extracted parasitics are listed
 below. Insertion is the latest arrival at any sink from the clock pin. For
 clk_rxN it includes the partition's own tree, taken from its timing views.
 Skew is the spread of the arrivals over the sinks, without the SRAM clock
@@ -300,29 +300,31 @@ pins, which run at scheduled offsets (section 4.4).
 ==========  =====  ================  ==========  ================  ==========
 Clock       Sinks  Insertion SS      Skew SS     Insertion FF      Skew FF
 ==========  =====  ================  ==========  ================  ==========
-clk_core    5793   387.7 ps          69.6 ps     278.8 ps          51.3 ps
-clk_rx0     102    291.3 ps          29.3 ps     188.0 ps          25.4 ps
-clk_rx1     102    291.3 ps          29.3 ps     195.7 ps          33.2 ps
-clk_rx2     102    294.6 ps          32.4 ps     213.8 ps          51.1 ps
-clk_rx3     102    328.1 ps          29.3 ps     240.5 ps          59.3 ps
-clk_rx4     102    291.3 ps          29.3 ps     205.2 ps          42.6 ps
-clk_rx5     102    291.5 ps          29.3 ps     189.6 ps          26.9 ps
-clk_rx6     102    292.0 ps          29.3 ps     186.3 ps          23.2 ps
-clk_rx7     102    290.4 ps          29.3 ps     195.6 ps          33.4 ps
+clk_core    5827   369.7 ps          52.3 ps     263.9 ps          46.3 ps
+clk_rx0     102    291.5 ps          29.3 ps     186.8 ps          24.1 ps
+clk_rx1     102    291.4 ps          29.3 ps     194.0 ps          31.5 ps
+clk_rx2     102    293.9 ps          31.6 ps     213.3 ps          50.5 ps
+clk_rx3     102    321.2 ps          29.3 ps     232.3 ps          53.5 ps
+clk_rx4     102    292.8 ps          29.3 ps     202.0 ps          38.8 ps
+clk_rx5     102    293.0 ps          29.3 ps     192.3 ps          28.9 ps
+clk_rx6     102    292.8 ps          29.3 ps     185.8 ps          22.5 ps
+clk_rx7     102    291.4 ps          29.3 ps     189.5 ps          27.0 ps
 ==========  =====  ================  ==========  ================  ==========
 
 The limits at the slow corner are 350 ps insertion and 80 ps skew on
 clk_core, and 595 ps and 100 ps on each clk_rxN. clk_core misses its
-insertion limit by 38 ps. Of its 388 ps, the pin to the trunk's tap takes
-134 ps around the keep-out, although the trunk nets carry double width and
-spacing (run T9). The partition's own tree has an insertion of 212.1 ps and
-a skew of 21.2 ps at the slow corner (run T9).
+insertion limit by 20 ps. Of its 370 ps, the pin to the trunk's tap takes
+117 ps around the keep-out (run T11). A register that the tree builder joins
+to an upper tree level gets a leaf buffer of its own, and the worst clock
+slew is 51.9 ps at the typical corner against a limit of 60 ps (run T11).
+The partition's own tree has an insertion of 212.1 ps and a skew of 21.2 ps
+at the slow corner (run T11).
 
 scan_clk runs from a gate beside its pin to the nine clock muxes as a star
 of repeaters. Delay buffers at each mux bring the registers of every domain
 to one mean arrival at the slow corner. In shift mode that mean arrival is
-920 ps at the slow corner and 664 ps at the fast corner, and every port
-register takes the shift clock within 83 ps and 137 ps of it (run T9).
+905 ps at the slow corner and 649 ps at the fast corner, and every port
+register takes the shift clock within 36 ps and 76 ps of it (run T11).
 
 4.3 Clock muxes and test_mode
 -----------------------------
@@ -350,15 +352,13 @@ a limit of 120 ps. The scheduled and measured offset of each pin is given
 in the offsets table of the hand-off views
 (section 9).
 
-In run T9, 12 of the 26 pins met their schedule and 14 did not. The state
-and bin power macro pins came 8.9 to 21.0 ps after the clk_core mean at the
-slow corner instead of 20 ps ahead (u_power4 alone met it at -26.5 ps),
-because no tree net within reach of their offset buffers arrives early
-enough. The read clocks of capture buffers 1, 2 and 4 came at offsets of
--8.2 to +28.4 ps. The write clocks of capture buffers 2 and 3 came at
-offsets of -79.1 and -132.0 ps, the second beyond the 120 ps limit, because
-the branch tap that feeds them arrives early at the north end of their
-partitions (the open items listed in the README).
+The offset buffers are corrected on the finished tree. In run T11, 22 of
+the 26 pins met their schedule and 4 did not, all within the 120 ps limit.
+The clock pin of u_power0 came 31.1 ps after the clk_core mean at the slow
+corner instead of 20 ps ahead, and the read clock of capture buffer 1 came
+at +7.5 ps instead of -35 ps. The write clocks of capture buffers 2 and 3
+came at -78.0 and -113.1 ps instead of -50 ps, early as in run T9 (the open
+items listed in the README).
 
 5 Resets
 ========
@@ -464,20 +464,17 @@ cfg_out_*, cfg_in_ready  clk_core   output delay 500 ps
 scan ports               scan_clk   4.0 ns each way
 =======================  =========  =======================================
 
-In the sign-off of run T9, every output met its budget at the slow corner
-with at least 33 ps to spare (cfg_out_data[27]). The configuration inputs
-miss setup by up to 38.6 ps on 17 endpoints (cfg_in_data[25] to
-u_cfg_engine.valid_q), because the 500 ps input budget leaves too little
-time for the header decode at the west pins, the 150 um wire to the engine
-and its logic. An input register stage at the pins is needed and is not
-built (the open items listed in the README). Every input meets hold in func
-mode at every corner. Inside the block, func hold misses at the fast corner
-on two endpoints. The scan input of u_cfg_engine.request_data[30] misses by
-10.6 ps (2.0 ps at the typical corner), because the eco stage swapped its
-launching register to SLVT. The write enable of state macro 0 misses by
-5.0 ps, because its clock pin came late (section 4.4). cfg_in_ready and
-cfg_out_valid are gated by the raw rst_core_n after their registers. This
-path is asynchronous and is bounded to one clk_core period.
+In the sign-off of run T11, every output met its budget at the slow corner
+with at least 37 ps to spare (cfg_out_data[20]). The configuration engine
+registers each word at the pins and handles it a cycle later, so the
+configuration inputs meet setup at the slow corner with at least 40 ps to
+spare (cfg_out_ready). Every input meets hold in func mode at every corner.
+Inside the block, func setup and hold are met at every corner. The smallest
+margins are 5.8 ps of setup at the slow corner and 3.5 ps of hold at the
+fast corner, the latter into the chip enable of bin power macro 4 and
+therefore an estimate. cfg_in_ready and cfg_out_valid are gated by the raw
+rst_core_n after their registers. This path is asynchronous and is bounded
+to one clk_core period.
 
 6.2 Configuration master
 ------------------------
@@ -487,6 +484,9 @@ The chip's configuration master must meet the following obligations.
 * Hold cfg_in_data and cfg_in_valid until the word is taken, and accept the
   two-word reply on cfg_out. The block takes no new packet until the reply
   of the previous one has been taken.
+* Allow for cfg_in_ready and cfg_out_valid to be 0 for a cycle after each
+  word that moves, so that each stream carries at most one word in two
+  cycles (greylock-nbic Interface Specification, section 4.1).
 * Start every packet with a header carrying 0xA5 in bits 31:24, followed by
   exactly one data word for a write.
 * After a core reset, restart at a header and discard any partial reply. A
@@ -508,40 +508,40 @@ alignment.
 
 Each domain has four scan chains, stitched after global placement and
 ordered by position. The chains are listed below with their lengths in the
-routed top of run T9, as the scan shift simulation traced them (make
+routed top of run T11, as the scan shift simulation traced them (make
 scan-shift).
 
 ==========  =========================================  ========================  =======================================
 Domain      Ports                                      Lengths                   Contents
 ==========  =========================================  ========================  =======================================
-clk_core    scan_core_in[3:0] to scan_core_out[3:0]    1436, 1449, 1455, 1433    the top's clk_core flops
+clk_core    scan_core_in[3:0] to scan_core_out[3:0]    1444, 1456, 1464, 1443    the top's clk_core flops
 clk_rxN     scan_rxN_in[3:0] to scan_rxN_out[3:0]      520, 519, 519, 517        partition N's chain, then 25 of the
                                                                                  top's clk_rxN I/O registers
 ==========  =========================================  ========================  =======================================
 
-The partition's own chains are 495, 494, 494 and 492 flops long (run T9).
+The partition's own chains are 495, 494, 494 and 492 flops long (run T11).
 Every scan flop (SDFH) drives only QN, so a chain of odd length inverts the
 data between its ports. The two asynchronous-clear flops of each reset
 synchronizer have no scan twin and are on no chain.
 
 The chains shift at scan_clk, 100 MHz, with 4.0 ns of each period left
-outside the block on every scan port. Shift is not yet clean at the top.
-In run T9, 111 endpoints miss hold in shift mode by up to 61.6 ps at the
-slow corner, all on paths from input pins, and 378 of the 470 outputs miss
-output hold by up to 82.8 ps at the fast corner. The shift clock reaches
-the registers about 0.92 ns after its pin at the slow corner, and the
-derates on that path give about 90 ps of spread against the reference
-register. The star's LVT delay buffers, which balance the domains at the
-slow corner, also speed up more than the SLVT trees at the fast corner, so
-the clk_rxN registers take the shift clock early there. The flow repairs
-hold only at the functional clocks (section 4.2, the open items listed in
-the README).
+outside the block on every scan port. The route stage first repairs hold
+in a session of its own with the shift constraints, which took 3,079 hold
+buffers in run T11. In that run, output hold in shift mode is met at every
+corner, but shift is not yet clean at the top. At the slow corner, 11
+endpoints miss hold in shift mode by up to 20.0 ps, all on paths from input
+pins. Ten of them are the rst_rx_n and scan_in pins of partitions 0, 1 and
+6, and one is the eq6_sym[0] input register. At the fast corner, one
+endpoint misses by 15.5 ps (scan_core_in[1] to the scan input of
+g_port[1].u_agent.rdata[13]). These paths are timed against a shift clock
+that reaches the registers about 0.91 ns after its pin at the slow corner
+(section 4.2, the open items listed in the README).
 
 The block has no lock-up latches. None is needed, because no chain leaves
 its domain. The stitcher traces the clock of each scan flop back through
 buffers and the clock mux to its pin, and stitches a domain's flops only
 into that domain's chains. The flow stops if a domain has flops but no
-chain. In run T9 a clk_rxN chain runs from partition N, whose tree is
+chain. In run T11 a clk_rxN chain runs from partition N, whose tree is
 balanced against the top's clk_rxN tree, into the top's I/O registers. A
 synchronizer's first stage is always followed by its second stage on the
 chain, so no chain ends on a first stage.
@@ -623,7 +623,7 @@ checks their structure. In shift mode the removal check from rst_core_n to
 u_core_reset_sync is cut, and recovery stays timed.
 
 Sign-off found every crossing listed and none unlisted, 634 at the top and
-6,242 in the partition (run T9). Sign-off does not see the capture buffer
+6,242 in the partition (run T11). Sign-off does not see the capture buffer
 crossing, and its order is checked by the testbenches (nbic_top_tb capture,
 nbic_port_tb capture).
 
@@ -634,7 +634,7 @@ make handoff writes the hand-off views of both levels into build/handoff/,
 one folder for each level, from the finished databases of make signoff. It
 never runs a stage again, so make signoff must have finished first. It fails
 if any view cannot be written or any check of this section fails, and it
-takes about three minutes with three sessions at a time. The views of each
+takes about four minutes with three sessions at a time. The views of each
 level are listed below.
 
 ===================  =======================================  ===========================================
@@ -695,24 +695,25 @@ nbic_port  eq_sym[0], eq_sym[24], eq_sym[49],           fec_sym[0], fec_sym[24],
 A difference of more than 5 ps fails. Setup and hold agree exactly, because
 they come out of the same search. Clock to output differs by the pin net's
 own load, which the model's table replaces by the port load (about 1.6 ps
-per fF). Adjacent corners lie at least 50 ps apart on every clock-to-output
-arc and 7 ps apart on every hold arc, so a model of the wrong corner fails.
-Setup alone cannot show a wrong corner, since its data delay and clock
-latency scale together. The largest difference of each model in the
-hand-off run of run T9 is listed below. Every one of the 24 arcs of each
+per fF). Adjacent corners lie at least 57 ps apart on every clock-to-output
+arc, so a model of the wrong corner fails. Setup alone cannot show a wrong
+corner, since its data delay and clock latency scale together, and neither
+can hold alone, since the top's hold arc of eq7_sym[49] (falling) differs
+by only 0.6 ps between SS and TT. The largest difference of each model in
+the hand-off of run T11 is listed below. Every one of the 24 arcs of each
 model passed.
 
 =========  =======  =======  =======
 Level      SS       TT       FF
 =========  =======  =======  =======
-nbic_top   0.38 ps  0.38 ps  0.40 ps
+nbic_top   0.65 ps  0.64 ps  0.66 ps
 nbic_port  0.48 ps  0.48 ps  0.50 ps
 =========  =======  =======  =======
 
 make handoff-bad gives the check two bad inputs and passes only if both
-fail. In run T9 the top's FF model compared with its SS timing fails on all
-24 arcs, by up to 252.7 ps. The partition's SS
-model cut short at its first output pin fails as unreadable.
+fail. In run T11 the top's FF model compared with its SS timing fails on
+22 of its 24 arcs, by up to 221.3 ps. The partition's SS model cut short at
+its first output pin fails as unreadable.
 
 9.2 Offset schedule
 -------------------
@@ -722,22 +723,22 @@ build/handoff/offsets.rpt lists every SRAM clock pin of the offset schedule
 of the paths into the inputs that it captures, setup at SS and hold at FF.
 An offset is the pin's clock arrival less the mean arrival at the registers
 of its clock, as make targets measures it. An offset beyond 120 ps either
-way, at either corner, fails. The figures of the hand-off run of run T9
+way, at either corner, fails. The figures of the hand-off of run T11
 are listed below by schedule entry, in ps, with the worst slack of each
 entry's pins.
 
 ======================  ====  ===============  ==============  ========  =======
 Clock pins              Pins  SS offset        FF offset       Setup SS  Hold FF
 ======================  ====  ===============  ==============  ========  =======
-u_state*.u_macro/clk    2     20.0 to 21.0     17.5 to 24.1    533.9     -5.0
-u_power*.u_macro/clk    8     -26.5 to 20.5    -20.7 to 23.9   423.2     12.9
-u_capbuf*.u_macro/rclk  8     -40.5 to 28.4    -33.0 to 28.5   429.9     5.7
-u_capbuf*.u_macro/wclk  8     -132.0 to -29.0  -82.2 to -13.2  504.0     30.9
+u_state*.u_macro/clk    2     -20.5 to -11.7   -10.8 to -7.6   533.1     4.1
+u_power*.u_macro/clk    8     -20.1 to 31.1    -12.7 to 27.9   467.9     3.5
+u_capbuf*.u_macro/rclk  8     -41.8 to 7.5     -30.4 to 12.1   437.3     8.0
+u_capbuf*.u_macro/wclk  8     -113.1 to -46.2  -67.9 to -24.3  514.1     27.6
 ======================  ====  ===============  ==============  ========  =======
 
-In run T9 the write clock of capture buffer 3 lies beyond the limit, at an
-offset of -132.0 ps at the slow corner, so the check fails and make
-handoff with it, after every other view has been written. The state
-macro's hold of -5.0 ps at FF is the worst hold into any SRAM input. Each offset is
-also held to its scheduled value (section 4.4) within 25 ps by make
-targets, which 14 of the 26 pins miss in run T9.
+In run T11 every offset lies within the limit, the largest being the write
+clock of capture buffer 3 at -113.1 ps at the slow corner, so the check and
+make handoff pass. The hold of 3.5 ps at FF into bin power macro 4 is the
+worst hold into any SRAM input. Each offset is also held to its scheduled
+value (section 4.4) within 25 ps by make targets, which 4 of the 26 pins
+miss in run T11.
