@@ -39,6 +39,7 @@ T9     nbic_top   sign-off            -38.6         -127        -82.8    0      
 T9e    nbic_top   sign-off            -38.6         -125        -82.8    0         n/a    6,704        eco of 952229a on T9
 T10    nbic_top   detailed route      -43.7 (GR)    -2,512      +3.5     0         15     n/a          star as clock nets; stopped
 T11    nbic_top   sign-off            +5.8          0           -20.0    0         0      6,886        clean run 5ed048e
+T11e   nbic_top   sign-off            +5.8          0           -15.5    0         0      6,886        eco of 66adf1e on T11
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4

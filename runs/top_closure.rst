@@ -333,3 +333,38 @@ had been written before the checkout moved to 5ed048e, which changed a file
 that the route stage lists (flow/shift_hold.tcl, which the partition does
 not use). It was stopped, and the own checks were run by hand in the same
 order with that hash file held as it was (make -o).
+
+14 Run T11e
+===========
+
+T11e runs the eco stage of revision 66adf1e on T11's routed database, then
+the finish stage and a whole sign-off run of the top, in a scratch build
+with T11's partition and its sign-off report. The eco stage adds a session
+with the shift constraints that moves each cell on a failing port path one
+threshold flavour slower, on the extracted delays. Its own timing saw one
+failing path, and the one LVT cell on it went to RVT::
+
+    eco_shift: before, hold -8.4 ps
+    eco_shift: round 0, 1 paths, 1 cells one flavour slower, hold 0.8 ps
+
+Sign-off reads that path at -9.1 ps (T11: -20.0 ps), and the other ten SS
+endpoints and the FF endpoint as in T11, because the session's reference
+register for the port budgets is not sign-off's and it saw them as met.
+The top ends in SIGNOFF FAIL with 26 checks passed. DRC and clocks pass.
+Slack fails on shift hold (-10.7 ps at SS, worst scan_rx0_in[1] to
+u_port0/scan_in[1], -3.6 ps at TT, -15.5 ps at FF), since revision 66adf1e
+had dropped its pending row in expectation of the swaps. The record check
+failed on T9's figures, and mutants are open on their tool row. Its own
+checks were not all run: flat timing reads as T11 (-23.3 ps at SS, -15.5
+ps at FF), and the targets check, the scan shift and reset simulations and
+the hand-off were not run on it.
+
+15 Not checked
+==============
+
+The delay buffers for early offsets (revision 1608078) were tried only on
+T11's tree-stage database, not in a whole run. The shift hold figures of
+the flow's own sessions differ from sign-off's by up to 12 ps, as section
+13 shows; the next shift repair needs a margin for that or a session that
+takes sign-off's reference register.
+
