@@ -48,7 +48,11 @@ the 120 ps limit.
 Since T11, the eco stage swaps cells on failing shift port paths to a
 slower flavour (revision e107b69), and the tree stage puts delay buffers
 ahead of an offset buffer that stays early (revision 1608078, not yet in a
-whole run). The run records are in runs/, the closure runs under "Runs T7
+whole run). Run on T11's routed database, the eco stage of revision
+66adf1e gives T11e, whose whole sign-off run of the top ends in SIGNOFF
+FAIL with 26 checks passed: shift hold -10.7 ps at SS and -15.5 ps at FF
+(slack, whose pending row that revision had dropped), the record check on
+T9's figures, and mutants open. The run records are in runs/, the closure runs under "Runs T7
 to T11: closure of the top's misses" in runs/top_closure.rst.
 
 ## Targets and results
