@@ -1,5 +1,5 @@
 =================================================
-Runs T7 to T10: closure of the top's misses
+Runs T7 to T11e: closure of the top's misses
 =================================================
 
 T6f ended its whole sign-off run in SIGNOFF OPEN with misses in shift and

@@ -52,8 +52,8 @@ whole run). Run on T11's routed database, the eco stage of revision
 66adf1e gives T11e, whose whole sign-off run of the top ends in SIGNOFF
 FAIL with 26 checks passed: shift hold -10.7 ps at SS and -15.5 ps at FF
 (slack, whose pending row that revision had dropped), the record check on
-T9's figures, and mutants open. The run records are in runs/, the closure runs under "Runs T7
-to T11: closure of the top's misses" in runs/top_closure.rst.
+T9's figures, and mutants open. The run records are in runs/, the
+closure runs in runs/top_closure.rst.
 
 ## Targets and results
 
