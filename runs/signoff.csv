@@ -13,16 +13,16 @@ nbic_port,synth_cells,25295
 nbic_port,timed_endpoints,8194
 nbic_port,wire_length_um,112196
 nbic_top,bench_sweep_cycles,1.31094e+06
-nbic_top,cell_area_um2,6703.65
+nbic_top,cell_area_um2,6886.35
 nbic_top,core_area_um2,123638
 nbic_top,die_area_um2,125204
 nbic_top,excepted_endpoints,2488
 nbic_top,exceptions,14
-nbic_top,hold_slack_ns,-0.082807
+nbic_top,hold_slack_ns,-0.019955
 nbic_top,max_delays_ns,0.941
 nbic_top,period_ns,0.941
 nbic_top,power_mw,272.582
-nbic_top,setup_slack_ns,-0.038598
+nbic_top,setup_slack_ns,0.005759
 nbic_top,synth_cells,41017
 nbic_top,timed_endpoints,30816
-nbic_top,wire_length_um,580862
+nbic_top,wire_length_um,552309
