@@ -21,8 +21,9 @@ The findings are listed below. A test is named by its testbench and test
 name (nbic_top_tb selects a test with +test=NAME), and a run by its name in
 the run table or by the make target that checks it. Run T9 is a make signoff
 of both levels from a clean checkout of revision f9e184a, and P9 and T6f are
-the earlier runs of the partition and the top. The status gives the test or
-run that has passed, or what is still open. Statuses that cite T9 give its
+the earlier runs of the partition and the top. Run T11 is the later make
+signoff of revision 5ed048e. The status gives the test or run that has
+passed, or what is still open. Statuses that cite T9 or T11 give their
 results, and the others were checked against the repository at revision
 caf8f62.
 
