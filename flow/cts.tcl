@@ -231,7 +231,7 @@ if {[info exists scan_mux_pins]} {
 # Offset correction
 # ----------------------------------------------------------------------------
 if {[dict size $detached]} {
-    correct_offsets SS $offset_reach 3
+    correct_offsets SS $offset_correction_reach 3
     delay_early_offsets SS $branch_delay_buffer $branch_delay_ps $offset_tolerance
     detailed_placement
     estimate_parasitics -placement

@@ -282,4 +282,5 @@ exec openroad -no_init -no_splash -exit $flow_dir/eco_apply.tcl >@ stdout 2>@ st
 if {[info exists shift_sdc]} {
     set ::env(SHIFT_SDC) $shift_sdc
     exec openroad -no_init -no_splash -exit $flow_dir/eco_shift.tcl >@ stdout 2>@ stderr
+    exec openroad -no_init -no_splash -exit $flow_dir/eco_hold.tcl >@ stdout 2>@ stderr
 }

@@ -13,12 +13,14 @@ set corners {SS FF}
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/eco.odb
 set sdc_file $::env(SHIFT_SDC)
+set parasitics_before_sdc {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+}
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco.spef
-}
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -56,6 +56,15 @@ if {[info exists stage_input] && [file extension $stage_input] eq ".v"} {
 if {![info exists sdc_file]} {
     set sdc_file $::env(SDC)
 }
+# The port budgets name the register nearest the mean clock arrival when
+# they are read. Read on unloaded wires, they named another register than
+# sign-off does (run T11, shift at SS: one clocked at 853.0 ps against
+# 841.5 ps), so that the flow read every shift port path 11.5 ps better.
+# A session that repairs port paths therefore gives the script of its
+# parasitics here, to run ahead of the constraints.
+if {[info exists parasitics_before_sdc]} {
+    eval $parasitics_before_sdc
+}
 read_sdc $sdc_file
 
 # On-chip variation as sign-off applies it. The fakeram views are typical

@@ -22,6 +22,14 @@ set corners {SS FF}
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/cts.odb
 set sdc_file $::env(SHIFT_SDC)
+# The clock nets are not known ahead of the constraints, so every net takes
+# the clock wires' layer for the choice of the reference register (run T11's
+# tree: worst port path 12.5 ps shorter than with the unloaded choice).
+set parasitics_before_sdc {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -layer M5
+    estimate_parasitics -placement
+}
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set_propagated_clock [all_clocks]

@@ -153,7 +153,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Standard cells only: macros, partitions, fill, decap, taps and end caps
 # are left out. Hold repair names its buffers hold1, hold2 and so on, and
-# a later resize keeps the name.
+# a later resize keeps the name; the shift port buffers placed on the
+# global routes are port_hold_0, port_hold_1 and so on.
 set cells      0
 set slvt       0
 set cell_area  0.0
@@ -169,7 +170,7 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(hold|port_hold_)[0-9]+$} [$inst getName]]} {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
     }

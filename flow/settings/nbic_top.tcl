@@ -108,6 +108,11 @@ set stray_clock_buffer     BUFx12_ASAP7_75t_SL
 # An SRAM clock pin is hung by a buffer of its own (about 25 ps) on a tree
 # net within this distance (um).
 set offset_reach           120
+# The correction on the finished tree looks a little further: u_power0's
+# offset buffer stands 120.3 um from the nearest leaf driver and 134 um from
+# the level-3 buffer whose arrival fits it (run T11's tree), and stayed 51 ps
+# late at 120.
+set offset_correction_reach 150
 set offset_buffer          BUFx12_ASAP7_75t_SL
 set offset_buffer_ps       25
 
@@ -162,6 +167,14 @@ set route_slew_margin 20
 set eco_setup_margin 15
 set eco_rounds       4
 set eco_paths        500
+
+# Hold buffers on the routed database for the shift port paths that the
+# swaps leave short (see eco_hold.tcl): the cell, the rounds (one buffer a
+# path each) and the margin (ps) over the extracted slack at SS and FF.
+# Sign-off read T11e's port paths within 2 ps of that session's reading.
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_rounds 4
+set port_hold_margin 5
 
 # ----------------------------------------------------------------------------
 # Floorplan check

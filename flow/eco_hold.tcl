@@ -1,0 +1,144 @@
+# ============================================================================
+# eco_hold.tcl    Shift-mode hold buffers on the routed database
+# ============================================================================
+
+# Shift hold at the ports is repaired before routing on the placement
+# estimate (shift_hold.tcl), and the threshold swaps of eco_shift.tcl take
+# some more on the extracted delays. The port paths are ruled by the skew
+# between the scan clock's branches, which the estimates misjudge: on run
+# T11 the global routes read them up to 40 ps off the extracted delays
+# either way, the placement estimate some 30 ps better. What the swaps
+# leave (run T11e: 11 port paths at SS, worst -10.7 ps into
+# u_port0/scan_in[1], and scan_core_in[1] -15.5 ps at FF) needs delay
+# that no swap gives. This session reads the extracted delays of the eco
+# stage, as sign-off reads them within 2 ps, and puts a chain of hold
+# buffers in front of the load pin of each path from an input port whose
+# hold slack at SS or FF is under the margin. It places them beside that
+# pin and routes the changed nets incrementally. Only port paths are
+# taken; the functional budget of each changed path is checked by the
+# finish stage and sign-off. Register-to-register paths are left to the
+# report.
+#
+# After a buffer goes in, the session has no wires for the two nets that
+# it splits: the wire from the driver still stands in full once routed,
+# and the buffer's own wire is short. Both read faster here than they will
+# be, so each further round errs on the side of hold.
+set corners {SS FF}
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/eco.odb
+set sdc_file $::env(SHIFT_SDC)
+set parasitics_before_sdc {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+}
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set hold_master [$db findMaster $port_hold_buffer]
+if {$hold_master eq "NULL"} {
+    error "eco_hold: no cell $port_hold_buffer"
+}
+
+# Paths from input ports under the margin: {load pin name} -> slack (ps)
+proc short_port_paths {margin} {
+    set found [dict create]
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin]
+    foreach path $paths {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        if {![$start is_top_level_port] || [$end is_top_level_port]} continue
+        dict set found [get_full_name $end] [expr {[$path slack] * 1e12}]
+    }
+    return $found
+}
+
+proc load_iterm {name} {
+    set pin   [get_pins $name]
+    set inst  [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL"} {
+        error "eco_hold: no pin $name in the database"
+    }
+    return $iterm
+}
+
+# The routing set-up of the route stage. The incremental session routes
+# what changes between its start and its end.
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+
+set report [open $build_dir/eco_hold.txt w]
+puts [format "eco_hold: before, hold %.1f ps" [sta::worst_slack -min]]
+set added {}
+set split [dict create]
+for {set round 0} {$round < $port_hold_rounds} {incr round} {
+    set short [short_port_paths $port_hold_margin]
+    if {![dict size $short]} break
+    dict for {name slack} $short {
+        set iterm [load_iterm $name]
+        set net   [$iterm getNet]
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set index [llength $added]
+        set inst  [odb::dbInst_create $block $hold_master port_hold_$index]
+        set out   [odb::dbNet_create $block port_hold_net_$index]
+        $iterm disconnect
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        $iterm connect $out
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend added $inst
+        dict set split [$net getName] $net
+        puts $report [format "round %d  %-48s %7.1f ps  port_hold_%d" $round $name $slack $index]
+    }
+    puts [format "eco_hold: round %d, %d port paths under %.0f ps, hold %.1f ps" \
+        $round [dict size $short] $port_hold_margin [sta::worst_slack -min]]
+}
+set left [short_port_paths 0]
+dict for {name slack} $left {
+    puts $report [format "left     %-48s %7.1f ps" $name $slack]
+}
+close $report
+puts [exec cat $build_dir/eco_hold.txt]
+puts [format "eco_hold: %d buffers, %d port paths left under zero, hold %.1f ps" \
+    [llength $added] [dict size $left] [sta::worst_slack -min]]
+
+if {[llength $added]} {
+    # Only the new buffers move: every other placed cell is locked while
+    # they are legalized beside their pins.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+
+    # The nets that lost their load pin are routed again
+    dict for {name net} $split {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set start [clock seconds]
+    detailed_route -output_drc $build_dir/eco_hold_drc.rpt -verbose 1
+    puts "eco_hold: detailed route [expr {[clock seconds] - $start}] s"
+}
+
+write_db $build_dir/eco.odb
