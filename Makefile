@@ -30,7 +30,7 @@ help:
 	@echo "stages: $(STAGES)"
 	@echo "make check                    benches, mutants, partition flow through placement, early sign-off"
 	@echo "make signoff                  both levels to GDS, their whole sign-off and the own checks"
-	@echo "own checks: scan-shift, reset-x, targets, flat-timing, probes (each with a -bad rule)"
+	@echo "own checks: scan-shift, reset-x, targets, flat-timing, probes, mutant-proofs (each with a -bad rule)"
 	@echo "make handoff                  hand-off views of both levels from a make signoff build"
 
 # ============================================================================
@@ -166,7 +166,7 @@ $(STAGES): %: $(LEVEL)-%
 # ============================================================================
 .PHONY: check flow-check
 
-check: model-check bench mutants probes probes-bad flow-check early
+check: model-check bench mutants mutant-proofs mutant-proofs-bad probes probes-bad flow-check early
 
 flow-check: $(BUILD)/nbic_port/place.odb
 	LEVEL=nbic_port BUILD_DIR=$(BUILD)/nbic_port $(OPENROAD) -no_init -no_splash -exit \
@@ -222,7 +222,8 @@ signoff:
 	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/nbic_top.toml -j $(CHECK_JOBS) || status=1; \
 	for check in scan-shift-all reset-x reset-x-bad scan-shift-bad targets targets-bad \
-	             flat-timing flat-timing-bad probes probes-bad handoff handoff-bad; do \
+	             flat-timing flat-timing-bad probes probes-bad mutant-proofs mutant-proofs-bad \
+	             handoff handoff-bad; do \
 	    $(MAKE) --no-print-directory PARTITION_STAGE=final $$check || status=1; \
 	done; \
 	exit $$status

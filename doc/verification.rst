@@ -281,3 +281,29 @@ Mutant  Change                                     Top bench alone   With the pr
 
 The probe build is not part of the sign-off bench, so the mutation check
 still counts these three as survivors.
+
+5 Mutant proofs
+===============
+
+Two more survivors of the top's mutation check change no output at all.
+The check's own proof for such mutants is not run on a design of this
+size, so make mutant-proofs gives one. It reads the eight port agents and
+the picker back end, with their state brought out by probe ports on copies
+of the RTL, leaves every input free after one reset cycle and proves the
+properties below by k-induction (SymbiYosys with Yices, depth 6).
+
+======  =================================================  ==========================================================
+Mutant  Change                                             Property that makes it harmless
+======  =================================================  ==========================================================
+7       port 7 agent: acc_req held low in LOAD             acc_req is high only in REQUEST, so its hold in LOAD is 0
+29      picker: access_step && !answered stuck at 1 in     an agent's done comes only while the picker waits on that
+        answer_taken                                       port's access, so the removed term is 1 whenever it counts
+======  =================================================  ==========================================================
+
+Three helper properties (an agent serving the picker is in LOAD or
+REQUEST only while the picker waits on it, and never sends a done from
+those states) make the two inductive. A bounded run of 40 cycles with one
+more assertion, that no picker access on port 3 completes, must fail, so
+the proof is known to reach picker accesses (it fails at cycle 30).
+make mutant-proofs-bad runs the proof on an agent that keeps acc_req high
+after its answer, which must fail.

@@ -91,6 +91,7 @@ are estimates, since those views are typical only. Run T11 is revision
 | nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T11 |
 | gate-level simulation | both levels, synthesized and final netlists: pass | T11 |
 | macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T11 |
+| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | make mutant-proofs on revision 203ce98 |
 | model check | MODEL PASS, with the large-tone acquisition case | make check on revision 4ac0a53 |
 | scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T11 |
 | four-state reset simulation | both levels: no control output unknown after reset | T11 |
@@ -115,17 +116,17 @@ are estimates, since those views are typical only. Run T11 is revision
 
 The flow needs Yosys with read_slang, OpenROAD with OpenSTA, Verilator,
 Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME`. The sign-off tool `signoff` is required; only its SIGNOFF
+`$FLOW_HOME`. The mutant proofs need SymbiYosys with Yices. The sign-off tool `signoff` is required; only its SIGNOFF
 PASS counts as signed off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model self-check, both benches, mutants, macro pin probes, the partition's flow through placement with the floorplan check, and the early sign-off run of each level |
+| `make check` | the test command: model self-check, both benches, mutants, the mutant proofs, macro pin probes, the partition's flow through placement with the floorplan check, and the early sign-off run of each level |
 | `make <level>-<stage>` | one flow stage (synth, floorplan, pdn, place, cts, route, eco, finish, abstract) of nbic_port or nbic_top |
 | `make signoff` | both levels to GDS, the whole sign-off of each, the own checks and the hand-off views |
-| `make scan-shift LEVEL=<level>`, `make reset-x`, `make <level>-targets`, `make flat-timing`, `make probes` | the own checks, each with a `-bad` rule that must see it fail |
+| `make scan-shift LEVEL=<level>`, `make reset-x`, `make <level>-targets`, `make flat-timing`, `make probes`, `make mutant-proofs` | the own checks, each with a `-bad` rule that must see it fail |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, offset schedule) of a `make signoff` build, with the Liberty check |
 | `make bumps` | the top's bump feed points for the IR check |
 | `make picture LEVEL=<level>` | the layout picture of a placed level, into runs/ |
