@@ -91,7 +91,7 @@ are estimates, since those views are typical only. Run T11 is revision
 | nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T11 |
 | gate-level simulation | both levels, synthesized and final netlists: pass | T11 |
 | macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T11 |
-| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | make mutant-proofs on revision 203ce98 |
+| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | make mutant-proofs on revision c5b4b8b |
 | model check | MODEL PASS, with the large-tone acquisition case | make check on revision 4ac0a53 |
 | scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T11 |
 | four-state reset simulation | both levels: no control output unknown after reset | T11 |
