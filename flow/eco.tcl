@@ -196,8 +196,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         -endpoint_path_count 1 -slack_max $eco_setup_margin]
     set candidates [dict create]
     foreach path $paths {
-        foreach point [$path path] {
-            set pin [$point pin]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
             if {[$pin is_top_level_port]} continue
             set inst [sta::sta_to_db_inst [$pin instance]]
             if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
