@@ -264,7 +264,81 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     if {!$moved} break
 }
 
-puts [format "eco: after, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# A hold miss left on the extracted delays (T13: u_power4's write enable,
+# -2.0 ps at FF, after the SRAM's clock moved to a later tap) takes the
+# cells of its data path one flavour slower, SLVT to LVT and LVT to RVT. A
+# cell moved for setup above is left alone, and a swap is taken back where
+# the setup slack through the cell falls below the setup margin, or below
+# its own earlier figure where that was already lower.
+proc cell_setup_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {[catch {get_property [get_pins [iterm_name $iterm]] slack_max} slack]} {
+            error "eco: no setup slack at [iterm_name $iterm]: $slack"
+        }
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc slower_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin]} {
+        return [[ord::get_db] findMaster $twin]
+    }
+    return "NULL"
+}
+
+for {set round 0} {$round < $eco_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count $eco_paths \
+        -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    set candidates [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
+            set name [$inst getName]
+            if {[dict exists $held $name] || [dict exists $swapped $name] || [dict exists $candidates $name]} continue
+            if {[slower_master $inst] eq "NULL"} continue
+            dict set candidates $name [list $inst [[$inst getMaster] getName]]
+        }
+    }
+    dict for {name entry} $candidates {
+        dict lappend candidates $name [cell_setup_slack [lindex $entry 0]]
+    }
+    dict for {name entry} $candidates {
+        set inst [lindex $entry 0]
+        $inst swapMaster [slower_master $inst]
+        dict set swapped $name 1
+    }
+    set taken_back 0
+    dict for {name entry} $candidates {
+        lassign $entry inst was setup_before
+        set setup_after [cell_setup_slack $inst]
+        set floor [expr {$setup_before ne "" ? min($eco_setup_margin, $setup_before) : $eco_setup_margin}]
+        if {$setup_after ne "" && $setup_after < $floor} {
+            $inst swapMaster [$db findMaster $was]
+            dict unset swapped $name
+            dict set held $name 1
+            incr taken_back
+        }
+    }
+    sta::arrivals_invalid
+    set moved [expr {[dict size $candidates] - $taken_back}]
+    puts [format "eco: hold round %d, %d paths, %d cells one flavour slower, %d taken back for setup, setup %.1f ps, hold %.1f ps" \
+        $round [llength $paths] $moved $taken_back [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {!$moved} break
+}
+
+puts [format "eco: after, %d cells swapped, setup %.1f ps, hold %.1f ps" \
     [dict size $swapped] [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_drv.rpt
 

@@ -167,6 +167,10 @@ set route_slew_margin 20
 set eco_setup_margin 15
 set eco_rounds       4
 set eco_paths        500
+# Hold margin (ps) of the swaps to a slower flavour on the same database,
+# which take the last functional hold misses. Sign-off read the top's port
+# paths within 2 ps of this stage's timing (T11e).
+set eco_hold_margin  3
 
 # Hold buffers on the routed database for the shift port paths that the
 # swaps leave short (see eco_hold.tcl): the cell, the rounds (one buffer a
