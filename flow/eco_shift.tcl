@@ -56,6 +56,25 @@ proc fanin_cells {net depth} {
     return [list $cells $from_port]
 }
 
+# Whether every output of a cell drives one functional load; scan inputs
+# of the next register in a chain are not counted
+proc single_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+                incr loads
+            }
+        }
+        if {$loads != 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set swaps [open $build_dir/eco_shift_swaps.txt w]
 puts [format "eco_shift: before, hold %.1f ps" [sta::worst_slack -min]]
 for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -75,6 +94,18 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         if {!$to_port && !$from_port} continue
         foreach inst $cells {
             dict set candidates [$inst getName] $inst
+        }
+
+        # An output register that drives only its port moves too (T13:
+        # fec2_sym outputs at -1.3 ps at FF with every gate after the
+        # register already RVT). Its functional path is the output budget
+        # of 441 ps, so its slower clock-to-output costs nothing there.
+        set start [get_property $path startpoint]
+        if {$to_port && ![$start is_top_level_port]} {
+            set register [sta::sta_to_db_inst [$start instance]]
+            if {[single_load $register]} {
+                dict set candidates [$register getName] $register
+            }
         }
     }
     set moved 0
