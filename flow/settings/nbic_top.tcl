@@ -175,12 +175,13 @@ set eco_hold_margin  3
 # Hold buffers on the routed database for the shift port paths that the
 # swaps leave short (see eco_hold.tcl): the cell, the rounds (one buffer a
 # path each) and the margin (ps) over the extracted slack at SS and FF.
-# Sign-off read T11e's port paths within 2 ps of that session's reading,
-# and flat timing read the paths into the partitions' scan inputs 3.3 ps
-# worse than the views do (T11).
+# Sign-off read T11e's port paths within 2 ps of that session's reading.
+# The buffers cost a detailed route of the whole top (T13: two buffers for
+# paths at +5.9 and +7.6 ps had not routed after 25 minutes), so the margin
+# covers only that difference.
 set port_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_rounds 4
-set port_hold_margin 8
+set port_hold_margin 3
 
 # ----------------------------------------------------------------------------
 # Floorplan check
