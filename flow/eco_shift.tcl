@@ -56,15 +56,18 @@ proc fanin_cells {net depth} {
     return [list $cells $from_port]
 }
 
-# Whether every output of a cell drives one functional load; scan inputs
-# of the next register in a chain are not counted
+# Whether every output of a cell drives one load apart from scan inputs of
+# the next register in a chain and partition pins. The partitions register
+# their inputs, and the equalizer registers had 99 ps of setup or more into
+# them at SS (T11e).
 proc single_load {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         set loads [llength [$net getBTerms]]
         foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"
+                && ![[[$load getInst] getMaster] isBlock]} {
                 incr loads
             }
         }
@@ -98,8 +101,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 
         # An output register that drives only its port moves too (T13:
         # fec2_sym outputs at -1.3 ps at FF with every gate after the
-        # register already RVT). Its functional path is the output budget
-        # of 441 ps, so its slower clock-to-output costs nothing there.
+        # register already RVT). Its functional path has the output budget
+        # of 441 ps, with 75 ps or more to spare at SS (T11e).
         set start [get_property $path startpoint]
         if {$to_port && ![$start is_top_level_port]} {
             set register [sta::sta_to_db_inst [$start instance]]
