@@ -56,28 +56,6 @@ proc fanin_cells {net depth} {
     return [list $cells $from_port]
 }
 
-# Whether every output of a cell drives one load apart from scan inputs of
-# the next register in a chain and partition pins. The partitions register
-# their inputs, and the equalizer registers had 99 ps of setup or more into
-# them at SS (T11e).
-proc single_load {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set loads [llength [$net getBTerms]]
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"
-                && ![[[$load getInst] getMaster] isBlock]} {
-                incr loads
-            }
-        }
-        if {$loads != 1} {
-            return 0
-        }
-    }
-    return 1
-}
-
 set swaps [open $build_dir/eco_shift_swaps.txt w]
 puts [format "eco_shift: before, hold %.1f ps" [sta::worst_slack -min]]
 for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -99,15 +77,17 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             dict set candidates [$inst getName] $inst
         }
 
-        # An output register that drives only its port moves too (T13:
-        # fec2_sym outputs at -1.3 ps at FF with every gate after the
-        # register already RVT). Its functional path has the output budget
-        # of 441 ps, with 75 ps or more to spare at SS (T11e).
+        # The launching register of an output path moves too where the
+        # settings allow it (T13: fec2_sym and scan_rx2_out outputs -1.3 ps
+        # at FF, with every gate after the register already RVT).
         set start [get_property $path startpoint]
         if {$to_port && ![$start is_top_level_port]} {
             set register [sta::sta_to_db_inst [$start instance]]
-            if {[single_load $register]} {
-                dict set candidates [$register getName] $register
+            foreach pattern $shift_swap_registers {
+                if {[string match $pattern [$register getName]]} {
+                    dict set candidates [$register getName] $register
+                    break
+                }
             }
         }
     }

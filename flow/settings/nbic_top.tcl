@@ -158,6 +158,12 @@ set bump_pad   16.0
 set shift_sdc          constraints/nbic_top.shift.sdc
 set shift_clock_derate 0.025
 
+# Registers that the eco stage's shift swaps may move a flavour slower when
+# they launch an output path: the rx I/O registers, whose functional paths
+# to the FEC pins and into the partitions kept 75 ps of setup or more at SS
+# (T11e).
+set shift_swap_registers {fec*_sym* *u_rx_io.eq_sym*}
+
 # Slew and capacitance margin (%) of the repair at global route
 set route_slew_margin 20
 
