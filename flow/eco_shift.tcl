@@ -7,8 +7,9 @@
 # partition 0, -8.4 ps at SS). On the extracted delays of the eco stage,
 # each cell on a failing path from an input port or to an output port
 # moves one threshold flavour slower, SLVT to LVT and LVT to RVT, a round
-# at a time. Port paths carry the wide functional budgets, and the kit's
-# flavours share one footprint, so no wire changes.
+# at a time, until every path has the hold margin of the functional swaps.
+# Port paths carry the wide functional budgets, and the kit's flavours
+# share one footprint, so no wire changes.
 set corners {SS FF}
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/eco.odb
@@ -59,7 +60,7 @@ proc fanin_cells {net depth} {
 set swaps [open $build_dir/eco_shift_swaps.txt w]
 puts [format "eco_shift: before, hold %.1f ps" [sta::worst_slack -min]]
 for {set round 0} {$round < $eco_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max 0]
+    set paths [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 -slack_max $eco_hold_margin]
     set candidates [dict create]
     foreach path $paths {
         set pin [[lindex [$path path] end] pin]
