@@ -41,7 +41,13 @@ set_output_delay {*}$rx -min -50 [get_ports {cap_wen cap_waddr* cap_wdata*}]
 set test_inputs [get_ports {scan_in* scan_en}]
 
 set_input_delay  {*}$rx -max 450 $test_inputs
-set_input_delay  {*}$rx -min 0   $test_inputs
+set_input_delay  {*}$rx -min 0   [get_ports scan_en]
+
+# The top times its paths into the scan inputs against this block's view,
+# which carries the clk_rx tree's insertion without derate, while flat
+# timing derates it: those paths read 11 ps worse flat at SS (run T13e).
+# The scan inputs are repaired here with 15 ps more hold to cover that.
+set_input_delay  {*}$rx -min -15 [get_ports scan_in*]
 set_output_delay {*}$rx -max 450 [get_ports scan_out*]
 set_output_delay {*}$rx -min 0   [get_ports scan_out*]
 
