@@ -199,13 +199,16 @@ caf8f62.
 |       | capture registers sit within 13 ps of the    |          | cycles (greylock-nbic Interface      |                          |                                  |
 |       | clk_core mean, so no clock skew takes it.    |          | Specification, section 4.1).         |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C5    | Hold in shift mode misses by 61.6 ps at SS   | high     | The route stage first repairs hold   | run T11 (slack, flat     | open: run T11 misses by 20.0 ps  |
-|       | (raw resets and symbol inputs into clk_core  |          | in a session of its own with the     | timing)                  | at SS (11 port paths, most into  |
-|       | and rx registers) and by 82.8 ps at FF       |          | shift constraints, with a 2.5% wider |                          | partition pins) and 15.5 ps at   |
-|       | (outputs of the rx registers) in run T9. The |          | derate on clock paths as margin,     |                          | FF (one scan input), see         |
-|       | flow repaired hold at the functional clocks  |          | since that session uses the          |                          | signoff/pending                  |
-|       | only, while in shift the ports are held to   |          | placement estimate.                  |                          |                                  |
-|       | scan_clk's mean arrival in the clk_core      |          |                                      |                          |                                  |
-|       | tree, which the rx registers lead by up to   |          |                                      |                          |                                  |
-|       | 170 ps at FF.                                |          |                                      |                          |                                  |
+| C5    | Hold in shift mode misses by 61.6 ps at SS   | high     | The route stage first repairs hold   | run T13e (slack, flat    | fixed in sign-off: run T13e      |
+|       | (raw resets and symbol inputs into clk_core  |          | in a session of its own with the     | timing)                  | meets shift hold at every corner |
+|       | and rx registers) and by 82.8 ps at FF       |          | shift constraints, with a 2.5% wider |                          | (+7.5 ps SS, +1.2 ps FF). Open   |
+|       | (outputs of the rx registers) in run T9. The |          | derate on clock paths as margin. The |                          | in flat timing: -3.5 ps at SS    |
+|       | flow repaired hold at the functional clocks  |          | sessions read their parasitics       |                          | into partition 0's scan input,   |
+|       | only, while in shift the ports are held to   |          | before the constraints, so that the  |                          | see signoff/pending              |
+|       | scan_clk's mean arrival in the clk_core      |          | port budgets take sign-off's         |                          |                                  |
+|       | tree, which the rx registers lead by up to   |          | reference register. The eco stage    |                          |                                  |
+|       | 170 ps at FF.                                |          | swaps the cells and rx I/O registers |                          |                                  |
+|       |                                              |          | of shift paths under 3 ps to slower  |                          |                                  |
+|       |                                              |          | flavours, and puts hold buffers on   |                          |                                  |
+|       |                                              |          | port paths still under 3 ps.         |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+

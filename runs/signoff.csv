@@ -18,11 +18,11 @@ nbic_top,core_area_um2,123638
 nbic_top,die_area_um2,125204
 nbic_top,excepted_endpoints,2488
 nbic_top,exceptions,14
-nbic_top,hold_slack_ns,-0.019955
+nbic_top,hold_slack_ns,0.001238
 nbic_top,max_delays_ns,0.941
 nbic_top,period_ns,0.941
-nbic_top,power_mw,272.582
-nbic_top,setup_slack_ns,0.005759
+nbic_top,power_mw,272.8
+nbic_top,setup_slack_ns,0.01504
 nbic_top,synth_cells,41017
 nbic_top,timed_endpoints,30816
 nbic_top,wire_length_um,552309

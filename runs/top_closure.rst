@@ -1,5 +1,5 @@
 =================================================
-Runs T7 to T11e: closure of the top's misses
+Runs T7 to T13e: closure of the top's misses
 =================================================
 
 T6f ended its whole sign-off run in SIGNOFF OPEN with misses in shift and
@@ -368,3 +368,148 @@ the flow's own sessions differ from sign-off's by up to 12 ps, as section
 13 shows; the next shift repair needs a margin for that or a session that
 takes sign-off's reference register.
 
+16 Shift port paths and the reference register
+==============================================
+
+The port budgets count from the register nearest the mean scan_clk
+arrival, which the constraints name when they are read. The flow's
+sessions read them on unloaded wires and named another register than
+sign-off, which read every shift port path 11.5 ps worse (section 13). A
+session that repairs port paths now runs its parasitics ahead of the
+constraints: the placement estimate in the shift session before routing,
+the extracted SPEF in the eco stage. On T11's routed database the eco
+session then reads the worst port path as sign-off did::
+
+    rst_rx0_n to u_port0/rst_rx_n, SS     flow before -8.4 ps, flow now -20.9 ps, sign-off -20.0 ps
+
+These paths are ruled by the skew between the scan clock's branch into the
+clk_core tree, where the reference register sits, and its branch into each
+clk_rx tree. The estimates before detailed routing misjudge that skew.
+Compared path by path on T11's databases, the global routes read the shift
+port paths from 40 ps better to 21 ps worse than the extracted delays
+(partition 6's scan inputs above 40 ps on the global routes, -10.3 ps
+extracted), so hold buffers placed on the global routes would need a margin
+of about 40 ps and would take functional slack from the configuration
+inputs, which have 42 ps of setup. Port hold buffers therefore go in on the
+routed database, in a new session of the eco stage (flow/eco_hold.tcl),
+and only for what the threshold swaps leave under a small margin. They need
+a detailed route of the whole top, which had not finished after 26 minutes
+in T13 (section 17), so the margin was set to 3 ps after T13.
+
+17 Run T13
+==========
+
+T13 is a make signoff from a clean checkout of revision 203ce98 with an
+empty build folder. The partition came out identical to T11 (its views are
+the same files). Ahead of it, T12 ran the tree stage of the same flow on
+T11's placement and was stopped in its route stage to leave memory for
+T13. The tree stage moved u_power0's offset buffer to a level-3 tree
+buffer 134 um away, which the wider correction reach of 150 um allows
+(estimate 75.9 ps to 22.8 ps off), and put 1 and 3 delay buffers ahead of
+the write clocks of capture buffers 2 and 3. The route stage's shift
+session, now on sign-off's reference, started 13.8 ps worse than T11's::
+
+    shift_hold: before, setup 338.7 ps, hold -102.8 ps
+    shift_hold: after, setup 338.7 ps, hold 15.0 ps
+
+The eco stage showed three faults of its own, and T13 was stopped by hand
+in it. The setup swaps took only the capturing register of each path,
+since a path object's path method returns its last point alone, so after
+45 registers moved to SLVT the worst path (engine 1, square_operand[17] to
+square_partial[103], 14 RVT gates) stayed at -6.6 ps. A functional hold
+miss of -2.0 ps at FF on u_power4's write enable, whose SRAM clock had
+moved to a later tap, had no repair in the stage. And the port hold
+session put buffers on two paths within its 8 ps margin, whose detailed
+route ran over the whole top and was in its second pass, at 40%, after 26
+minutes::
+
+    eco: before, setup -10.0 ps, hold -2.0 ps
+    eco: setup round 0, 45 paths, 45 cells to SLVT, 0 taken back for hold, setup -6.6 ps, hold -2.0 ps
+    eco_shift: before, hold -3.9 ps
+    eco_shift: round 0, 32 paths, 31 cells one flavour slower, hold -2.0 ps
+    round 0  u_port0/rst_rx_n            5.9 ps  port_hold_0
+    round 0  u_port0/scan_in[2]          7.6 ps  port_hold_1
+
+18 Run T13e
+===========
+
+T13e runs the eco stage of revision 3f24084 on T13's routed database, then
+the finish stage, a whole sign-off run of the top and the top's targets,
+flat timing and scan shift checks, in a scratch build with T13's
+partition. The eco stage was run six times on that database while its
+faults were fixed, and the figures here are those of the last. Against
+revision 203ce98 the stage now swaps every cell of each setup path within
+the 15 ps margin, swaps the cells of each functional hold path under 3 ps
+one flavour slower, taking a swap back where setup through the cell drops
+below the margin, and in its shift session also moves the rx I/O registers
+that launch a failing output path and swaps until every shift path has
+3 ps. The shift output misses were at the last register of the rx chains
+and at FEC output registers, whose gates after the register were all RVT
+already::
+
+    eco: before, setup -10.0 ps, hold -2.0 ps
+    eco: setup round 0, 45 paths, 279 cells to SLVT, 0 taken back for hold, setup 15.0 ps, hold -2.0 ps
+    eco: hold round 0, 1 paths, 2 cells one flavour slower, 0 taken back for setup, setup 15.0 ps, hold 5.3 ps
+    eco_shift: before, hold -3.9 ps
+    eco_shift: round 0, 49 paths, 98 cells one flavour slower, hold 3.1 ps
+    eco_hold: 0 buffers, 0 port paths left under zero, hold 3.1 ps
+
+No port path was under the 3 ps margin, so no buffer and no second
+detailed route was needed.
+
+The top's whole sign-off run ends in SIGNOFF FAIL with 26 checks passed.
+Slack passes in both modes at all three corners, and DRC, LVS, clocks, IR
+drop, gate-level simulation and the RTL check pass. Mutants are open on
+their tool row. The levels and record checks failed because the
+partition's sign-off (SIGNOFF PASS, 27 checks) ran beside the top's in
+this scratch build instead of ahead of it: levels found no run of the
+partition's GDS, and the top's power figure left out the partitions
+(136.6 mW against T11's 272.6 mW). A second run of the levels, power, IR
+and slack checks, with --record, followed the partition's and renewed
+runs/signoff.csv. In it the levels check passed and the top's power,
+with the partitions, came to 272.8 mW and its IR drop to 1.37% (VDD)::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       4 figures were written to runs/signoff.csv, not compared
+    figures: power_mw=272.8 period_ns=0.941 setup_slack_ns=0.01504 hold_slack_ns=0.001238
+
+The figures of T11 and T13e are compared below.
+
+==================================  =============================  =============================
+Item                                T11                            T13e
+==================================  =============================  =============================
+Setup, func                         +5.8 ps (SS)                   +15.0 ps (SS)
+Hold, func                          +3.5 ps (FF)                   +5.3 ps (FF)
+Hold, shift                         -20.0 ps (SS), -15.5 ps (FF)   +7.5 ps (SS), +1.2 ps (FF)
+Flat timing, shift hold             -23.3 ps (SS), -15.5 ps (FF)   -3.5 ps (SS), +1.3 ps (FF)
+clk_core insertion, skew            369.7 ps, 52.3 ps              369.1 ps, 47.2 ps
+Offsets outside tolerance           4 of 26, up to 38.1 ps beyond  4 of 26, up to 9.0 ps beyond
+Clock slew                          51.9 ps (TT)                   53.0 ps (TT)
+Hold buffers, SLVT share            6.4%, 5.3%                     6.2%, 5.8%
+DRC                                 0                              0
+Cell area                           6,886.4 um2                    6,885.0 um2
+Top mutants                         25 of 30                       25 of 30
+==================================  =============================  =============================
+
+The one flat miss is a path into a partition's scan input. The partition's
+view gives each hold check with the clk_rx insertion inside the partition
+(about 204 ps at SS) underated, while flat timing derates that insertion
+like the top's own tree, so every path into the scan inputs reads about 11
+ps worse flat than on the view (scan_rx0_in[2] +7.6 ps and -3.5 ps,
+scan_rx1_in[2] +15.3 ps and +4.1 ps). A 10% derate on the partitions'
+checks, or a pin uncertainty at their clock pins, reproduces that in the
+flow's timing but also takes 10 to 18 ps from rst_rx0_n, which flat timing
+reads better than the view, so the margin goes into the partition instead: its
+flow constraints now repair the scan inputs with 15 ps more hold (revision
+964919a). That change, and a top built on it, are not yet in a run.
+
+19 Not checked
+==============
+
+T13e is not a clean-checkout run: its eco stage ran six times on T13's
+routed database while the stage's faults were found, and the partition's
+sign-off and the top's ran side by side. The hand-off, the reset
+simulation and the probes were not run on T13e; the reset simulation and
+the probes read the RTL, which has not changed since T11. The port hold
+buffers of eco_hold.tcl have not yet been routed to completion in any run,
+since T13e needed none.
