@@ -501,7 +501,12 @@ checks, or a pin uncertainty at their clock pins, reproduces that in the
 flow's timing but also takes 10 to 18 ps from rst_rx0_n, which flat timing
 reads better than the view, so the margin goes into the partition instead: its
 flow constraints now repair the scan inputs with 15 ps more hold (revision
-964919a). That change, and a top built on it, are not yet in a run.
+964919a). P10 built the partition on revision f1f94c7 with it, and its
+whole sign-off run ends in SIGNOFF PASS (27 checks, setup +9.1 ps at SS,
+hold +3.2 ps at FF). Its view's hold check on scan_in[2] fell from 99.8 ps
+to 75.5 ps at SS, so the top's paths into the scan inputs gain some 24 ps
+on the view and in flat timing alike. A top built on P10 is not yet in a
+run.
 
 19 Not checked
 ==============

@@ -44,7 +44,10 @@ off**, and T13e is not a clean-checkout run.
 
 The revisions after 3f24084 change the partition's flow constraints (its
 scan inputs are repaired with 15 ps more hold, for the flat timing miss)
-and add the mutant proofs; neither is yet in a whole run. The run records
+and add the mutant proofs. The partition built on them (run P10, revision
+f1f94c7) ends its sign-off in SIGNOFF PASS, and its view's hold check on
+the scan inputs is some 24 ps lower at SS; a top built on it is not yet in
+a run. The run records
 are in runs/, the closure runs in runs/top_closure.rst.
 
 ## Targets and results
@@ -133,8 +136,9 @@ and cause. In short:
   into partition 0's first scan flop, which sign-off reads at +7.6 ps on
   the partition's view. The view carries the partition's clk_rx insertion
   without derate, and flat timing derates it. The partition's flow now
-  repairs its scan inputs with 15 ps more hold (revision 964919a, not yet
-  in a run).
+  repairs its scan inputs with 15 ps more hold (revision 964919a; the
+  partition of run P10 passes sign-off with it, and no top has been built
+  on it yet).
 - clk_core insertion is 369.1 ps against 350, after three trunk designs.
 - Four of 26 SRAM clock pins lie outside their scheduled offsets, all late,
   none more than 9.0 ps beyond the tolerance and all within the 120 ps
