@@ -300,7 +300,7 @@ Mutant  Change                                             Property that makes i
         answer_taken                                       port's access, so the removed term is 1 whenever it counts
 ======  =================================================  ==========================================================
 
-Three helper properties (an agent serving the picker is in LOAD or
+Three supporting properties (an agent serving the picker is in LOAD or
 REQUEST only while the picker waits on it, and never sends a done from
 those states) make the two inductive. A bounded run of 40 cycles with one
 more assertion, that no picker access on port 3 completes, must fail, so
