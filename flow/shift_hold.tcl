@@ -38,6 +38,22 @@ set_timing_derate -clock -late  [expr {1.05 + $shift_clock_derate}] -cell_delay
 set_timing_derate -clock -early [expr {0.95 - $shift_clock_derate}] -net_delay
 set_timing_derate -clock -late  [expr {1.05 + $shift_clock_derate}] -net_delay
 
+# Ports whose paths take more margin than the rest: their minimum input
+# delay is lowered by it, against the reference register of the constraints.
+if {[info exists shift_port_hold_margins]} {
+    source /opt/signoff/sdc.tcl
+    set scan [at_mean_arrival scan_clk]
+    puts "shift_hold: port budgets against [sta::get_full_name [lindex $scan end]]"
+    foreach {pattern margin} $shift_port_hold_margins {
+        set margin_ports [get_ports $pattern]
+        if {![llength $margin_ports]} {
+            error "shift_hold: no port matches $pattern"
+        }
+        set_input_delay {*}$scan -min [expr {-$margin}] $margin_ports
+        puts [format "shift_hold: %d ports %s with %d ps more hold margin" [llength $margin_ports] $pattern $margin]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Shift hold
 # ----------------------------------------------------------------------------

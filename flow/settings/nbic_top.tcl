@@ -157,6 +157,21 @@ set bump_pad   16.0
 # endpoints, 2,967 buffers).
 set shift_sdc          constraints/nbic_top.shift.sdc
 set shift_clock_derate 0.025
+# Extra hold margin (ps) on the port paths of the shift session, as a lower
+# minimum input delay on those ports alone. Run T14 read rst_rx2_n and
+# rst_rx1_n into their ports' u_reset_seen 48 ps worse once extracted than
+# this session had, and rst_core_n into u_cfg_engine.reply_word within 1 ps
+# of zero, and the port hold buffers that the eco stage then put in cost a
+# detailed route of the whole top, which moved the clk_core wires around
+# u_cfg_engine (func setup -54.6 ps and skew 94.8 ps at sign-off). Flat
+# timing reads the scan inputs of the partitions about 11 ps worse than the
+# partition's view does (run T13e: -3.5 ps flat against +7.6 ps; T14: -6.9
+# ps flat), so they take 20 ps.
+set shift_port_hold_margins {
+    rst_core_n    50
+    rst_rx*_n     50
+    scan_rx*_in*  20
+}
 
 # Registers that the eco stage's shift swaps may move a flavour slower when
 # they launch an output path: the rx I/O registers, whose functional paths
