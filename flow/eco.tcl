@@ -5,6 +5,20 @@
 set corners {SS FF}
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/route.odb
+# The port budgets name the register nearest the mean clock arrival when
+# the constraints are read, so the routed database is extracted first.
+# Read on the estimate, they named a register clocked 26.6 ps
+# earlier at SS than the one that sign-off names (run T15), and this
+# session read every functional input path of the top that much better:
+# +26.3 ps on cfg_in_data[13], which sign-off read at -0.3 ps.
+set parasitics_before_sdc {
+    define_process_corner -ext_model_index 0 slow
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+}
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set_propagated_clock [all_clocks]
@@ -21,12 +35,6 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco.spef
-}
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 proc slvt_twin {inst} {
