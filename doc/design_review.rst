@@ -170,18 +170,18 @@ caf8f62.
 |       |                                              |          | multiplexers that replaced the clock |                          |                                  |
 |       |                                              |          | gates.                               |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C2    | make signoff has never run end to end from a | medium   | Run make signoff from a clean        | make signoff             | fixed: run T9 is that run, from  |
-|       | clean checkout. Runs P9 and T6f were built   |          | checkout.                            |                          | revision f9e184a with an empty   |
-|       | stage by stage, and a view that an earlier   |          |                                      |                          | build folder, and its report is  |
-|       | stage left behind can go unnoticed. The top  |          |                                      |                          | the one whose figures the README |
-|       | was placed on a partition view whose LEF     |          |                                      |                          | gives. The partition, identical  |
-|       | changed afterwards (signoff/pending,         |          |                                      |                          | to P9, ends in SIGNOFF PASS, and |
-|       | nbic_top:macros).                            |          |                                      |                          | the top in SIGNOFF FAIL with the |
-|       |                                              |          |                                      |                          | open items of signoff/pending.   |
-|       |                                              |          |                                      |                          | The top's macro check found the  |
-|       |                                              |          |                                      |                          | partition's LEF unchanged from   |
-|       |                                              |          |                                      |                          | the one that the layout was made |
-|       |                                              |          |                                      |                          | with                             |
+| C2    | make signoff has never run end to end from a | medium   | Run make signoff from a clean        | make signoff             | fixed: run T9 was the first such |
+|       | clean checkout. Runs P9 and T6f were built   |          | checkout.                            |                          | run (revision f9e184a). The      |
+|       | stage by stage, and a view that an earlier   |          |                                      |                          | README now gives the figures of  |
+|       | stage left behind can go unnoticed. The top  |          |                                      |                          | T15, a make signoff from a clean |
+|       | was placed on a partition view whose LEF     |          |                                      |                          | checkout of revision 38a8a02     |
+|       | changed afterwards (signoff/pending,         |          |                                      |                          | with an empty build folder: the  |
+|       | nbic_top:macros).                            |          |                                      |                          | partition, identical to P10,     |
+|       |                                              |          |                                      |                          | ends in SIGNOFF PASS, and the    |
+|       |                                              |          |                                      |                          | top in SIGNOFF FAIL with the     |
+|       |                                              |          |                                      |                          | open items of signoff/pending    |
+|       |                                              |          |                                      |                          |                                  |
+|       |                                              |          |                                      |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
 | C3    | The statuses of this table were out of date. | low      | Every row checked against the        | this table               | fixed by this update             |
 |       | R3's four-state simulation was listed as not |          | repository and against runs P9 and   |                          |                                  |

@@ -661,3 +661,197 @@ T14's figures do not go into runs/signoff.csv, which keeps T13e's. The
 clk_core wires around u_cfg_engine were not compared before and after the
 ECO route, and the gap of 48 ps between the placement estimate and the
 extracted delays on the rst_rx port paths has not been traced.
+
+22 Run T15
+==========
+
+The two fixes that section 20 names for the rst_rx port paths went into
+revision 38a8a02, in the route stage's shift session, before any wire is
+routed. That session now lowers the minimum input delay of the reset ports
+(rst_core_n and rst_rx0_n to rst_rx7_n) by 50 ps and that of the
+partitions' scan inputs (scan_rx0_in to scan_rx7_in) by 20 ps, against
+the reference register of the shift constraints, so that its hold repair
+gives these port paths that much more margin than the rest.
+
+The gap on the rst_rx port paths was traced on T14's databases: the shift
+constraints at FF, without the session's extra clock derate, once on the
+shift session's database with its placement estimate (every net at M5's
+RC) and once on the routed database with the eco stage's extraction::
+
+    Path                                        Estimate    Extracted
+    rst_rx2_n to g_port[2].u_reset_seen.meta     +52.0 ps     -34.1 ps
+    rst_rx1_n to g_port[1].u_reset_seen.meta     +56.2 ps     -20.5 ps
+    rst_rx0_n to u_port0 (partition pin)         +63.5 ps     +16.2 ps
+    rst_core_n to u_cfg_engine.reply_word[28]    +62.3 ps      -4.4 ps
+
+On the worst path, 36.6 ps of the 86.1 ps lie in the data path: the
+estimate gives the long net behind hold9627 22.8 fF and the extraction
+12.2 fF, and wire1589's net 11.6 and 6.3 fF. The other 49.1 ps lie in the
+capture clock, which reaches the synchronizer at 716.8 ps on the estimate
+and 765.9 ps extracted, while the reference register's arrival (613.5 ps)
+does not move. The session's extra clock derate and its 15 ps margin cover
+some 48 ps of this, and the remainder, 38 ps plus the eco stage's 3 ps,
+is what the 50 ps of revision 38a8a02 is for.
+
+The scan inputs take 20 ps since flat timing read the path into partition
+0's first scan flop 11 ps worse than the partition's view (section 18)
+and T14 left it at -6.9 ps flat. On T14's clock tree database the
+session with these margins puts in 6,176 hold buffers (450.2 um2), 58 more
+than T14's 6,118, all on these ports' paths.
+
+T15 is a make signoff from a clean checkout of revision 38a8a02 with an
+empty build folder, which took 3 h 43 min. The
+partition came out identical to P10 once more (the same database and
+views) and its sign-off run ends in SIGNOFF PASS with 27 checks. The top's
+stages up to the clock tree came out identical to T14's (the same cts.odb),
+and its route stage took 5,075 s::
+
+    shift_hold: 1 ports rst_core_n with 50 ps more hold margin
+    shift_hold: 8 ports rst_rx*_n with 50 ps more hold margin
+    shift_hold: 32 ports scan_rx*_in* with 20 ps more hold margin
+    shift_hold: before, setup 340.5 ps, hold -153.4 ps
+    shift_hold: after, setup 340.5 ps, hold 15.0 ps
+    shift_hold: 6176 hold buffers in the design, 450.2 um2
+
+The eco stage then needed no port hold buffer, so it made no detailed
+route, and took 323 s::
+
+    eco: before, setup -1.4 ps, hold 7.8 ps
+    eco: after, 201 cells swapped, setup 15.2 ps, hold 7.8 ps
+    eco_shift: before, hold 0.4 ps
+    eco_shift: round 0, 4 paths, 8 cells one flavour slower, hold 4.1 ps
+    eco_hold: before, hold 4.1 ps
+    eco_hold: 0 buffers, 0 port paths left under zero, hold 4.1 ps
+
+The top's whole sign-off run ends in SIGNOFF FAIL with 26 checks passed;
+DRC, LVS, IR drop (1.37%), levels, goals and record pass and mutants are
+open on their tool row (25 of 30 again, with the same note that the
+survivors were not tried). Shift hold now passes at every corner (+26.7 ps
+SS, +18.0 ps TT, +3.1 ps FF), as does functional hold (+7.8 ps at FF).
+Two checks fail, each on one item::
+
+    fail setup/func/SS: -0.000267 ns (at least 0), cfg_in_data[13] to u_cfg_engine.word_data[13]$_DFFE_PP_/D; 1 of 15005 endpoints miss, by 0.000267 ns in all
+    fail slew/func/TT: 64.278 ps (at most 60), g_port[6].u_agent.acc_wdata[4]$_DFFE_PP_/CLK; 11 of 6609 pins over
+
+The setup miss is a port path, and the eco stage had read it at +26.3 ps.
+The port budgets name the register nearest the mean clock arrival when the
+constraints are read, and the eco stage read them before it extracted the
+routed database: on the placement estimate they named a register whose
+clock arrives 26.6 ps earlier at SS (843.3 ps against 869.9 ps, read in
+two sessions on T15's final database with sign-off's parasitics, the
+constraints read before and after them). Every functional input path of
+the top was read that much better there, so the stage's 15 ps setup margin
+did not cover this one. The shift sessions of the eco stage already read
+the extraction first. Revision d2908b6 makes the functional session do the
+same (section 23).
+
+The slew miss is one clk_core leaf, clkbuf_leaf_114 (BUFx12 SLVT at
+318.8, 154.2 um), which drives 36 sinks: 25 within 10 um of it in
+g_engine[1].u_goertzel and the agents of ports 6 and 7, and 11 of
+g_port[6].u_agent's acc_wdata registers 19 to 25 um away, so the leaf
+spans 35 um against the tree's cluster diameter of 24 um. The leaf is the
+same in T14 (the same cts.odb), where the worst clock slew at TT was
+50.5 ps. Sign-off's extraction gives its net 19.5 fF of wire in T15
+against 11.0 fF in T14, so it is the route of this one net that differs;
+the route itself was not looked at. The leaf is not alone in its span: on
+T15's tree database 50 of the 170 clk_core leaves have sinks that spread
+over more than 28 um (width plus height), up to 62.9 um (clkbuf_leaf_102,
+20 sinks), so the builder's cluster diameter does not bound a leaf.
+
+A bound of the project's own was tried at the clock tree stage, on T15's
+placement in a scratch build: after the tree, each leaf whose registers
+spread over more than 28 um was split at the widest gap between them,
+and the part farther from its buffer got a leaf buffer of its own at its
+centroid, driven from the same net. It split 57 leaves, and the stage's
+report read clk_core at 408.7 ps of insertion and 80.1 ps of skew at SS,
+against 383.4 and 56.2 ps without it (setup -0.5 ps against +1.0 ps), since
+each new buffer hangs a long wire on its parent net. It was not committed.
+A stronger buffer at the wide leaves, or a split that keeps the parent
+nets' loads, are the next candidates.
+
+Of the own checks, scan shift (4 and 36 chains) and the reset simulation
+pass at both levels, and the macro pin probes, the mutant proofs and the
+hand-off (with its Liberty check and offset list) pass, each with its -bad
+rule. Flat timing fails only on the port path
+that sign-off fails::
+
+    Run              Setup       Setup        Hold        Hold
+                slack (ps)    TNS (ps)  slack (ps)    TNS (ps)
+    func_SS           -0.6        -0.6        18.2         0.0
+    func_FF          167.8         0.0         3.2         0.0
+    shift_SS          99.3         0.0        18.2         0.0
+    shift_FF         487.4         0.0         2.9         0.0
+
+so the scan input margin closed the flat shift miss of T13e and T14
+(-3.5 and -6.9 ps at SS, now +18.2 ps). The targets check passes hold
+buffers (7.4% of the cell area) and SLVT cells (5.5%), and fails on
+clk_core and on three offsets::
+
+    clk_core insertion (5827 sinks)          403.5 ps     296.2 ps           350 ps  FAIL
+    clk_core skew                             90.7 ps      80.9 ps            80 ps  FAIL
+    offset u_state0.u_macro/clk               17.6 ps      19.8 ps      -45 to 5 ps  FAIL
+    offset u_capbuf2.u_macro/rclk             -6.8 ps      -3.4 ps    -60 to -10 ps  FAIL
+    offset u_capbuf4.u_macro/rclk             -9.0 ps      -4.1 ps    -60 to -10 ps  FAIL
+
+T15 had no ECO route, yet its clk_core figures are within 7 ps of T14's
+(410.2 and 94.8 ps), and the latest sink is again in u_cfg_engine
+(target[2], 427.8 ps at SS in the finish stage's skew report). Section 20
+put T14's clock figures down to its ECO route; T15 shows that they come
+from the tree of T14 and T15 as routed. The clock tree stage read that tree
+at 383.4 ps of insertion and 56.2 ps of skew at SS (T13: 376.2 and 45.3
+ps), and routing added 20 ps of insertion and 35 ps of skew to it, where
+T13e's routing left T13's within 7 ps. The two tree stages that feed
+u_cfg_engine were not traced further.
+
+23 Run T15e
+===========
+
+T15e is the eco stage of revision d2908b6 on T15's routed top, in a copy
+of T15's build folder: the functional session of the eco stage extracts
+the routed database before it reads the constraints. The partition's
+stages were kept (make -o), since its GDS and sign-off record must stay
+those of T15, and so were the top's stages up to route, whose inputs did
+not change. The session took 266 s and chose 252 swaps, where T15's chose
+201::
+
+    eco: before, setup -1.4 ps, hold 7.8 ps
+    eco: setup round 0, 22 paths, 222 cells to SLVT, 0 taken back for hold, setup 15.2 ps, hold 7.8 ps
+    eco: after, 252 cells swapped, setup 15.2 ps, hold 7.8 ps
+    eco_hold: 0 buffers, 0 port paths left under zero, hold 4.1 ps
+
+The finish stage and the top's whole sign-off run followed (make's own
+commands, in T15e's checkout). Sign-off now reads the stage's setup within
+0.1 ps, and its run ends in SIGNOFF FAIL with 27 checks passed; slack
+passes all 42 items (functional setup +15.2 ps at SS, functional hold +7.8
+ps at FF, shift hold +26.7 ps at SS and +3.1 ps at FF), and only the clock
+slew of clkbuf_leaf_114 fails, as in T15, since no wire changed::
+
+    fail slew/func/TT: 64.278 ps (at most 60), g_port[6].u_agent.acc_wdata[4]$_DFFE_PP_/CLK; 11 of 6609 pins over
+
+Flat timing passes in all four runs::
+
+    Run              Setup       Setup        Hold        Hold
+                slack (ps)    TNS (ps)  slack (ps)    TNS (ps)
+    func_SS            9.1         0.0        18.2         0.0
+    func_FF          167.2         0.0         3.2         0.0
+    shift_SS          99.3         0.0        18.2         0.0
+    shift_FF         487.4         0.0         2.8         0.0
+
+and the targets check gives T15's clock figures again (SLVT cells 5.6%,
+hold buffers 7.4%). The slew miss is now listed in signoff/pending; the
+row was written after the run, which therefore still reads FAIL. The
+other own checks were not run on T15e, since only threshold flavours
+changed.
+
+24 Not checked
+==============
+
+T15e is not a clean-checkout run: its eco stage ran on T15's routed
+database at a later revision, and the partition's eco stage was not rerun
+with that revision; on the partition the change moves its port budgets'
+reference register the same way and may change its swaps, which only a
+new run will show. The route of clkbuf_leaf_114's net in T15 and T14 was
+not compared, and the two clk_core tree stages above u_cfg_engine were not
+traced.
+runs/signoff.csv keeps T13e's figures; the record checks of T15 and T15e
+passed against them.

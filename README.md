@@ -12,102 +12,95 @@ in the top `nbic_top`, together with 18 SRAM macros.
 
 ![nbic_top after routing](runs/nbic_top_final.png)
 
-The routed top of run T13e: the eight partitions along the south edge, the
-capture buffers at their north ends, the engine state and bin power macros
-north-west and north-east of the PLL keep-out, and the clk_core logic
-around the keep-out.
+The routed top of run T15, the clean-checkout run of revision 38a8a02:
+the eight partitions along the south edge, the capture buffers at their
+north ends, the engine state and bin power macros north-west and
+north-east of the PLL keep-out, and the clk_core logic around the
+keep-out.
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2. Its figures come from run T13e: the eco stage of
-revision 3f24084, the finish stage and the top's whole sign-off run on the
-routed database of run T13, a `make signoff` from a clean checkout of
-revision 203ce98 that was stopped by hand in its eco stage (see
-runs/top_closure.rst, sections 16 to 18). **The release is not signed
-off**, and T13e is not a clean-checkout run.
+This is release 1.3. Its figures come from run T15, a `make signoff` from
+a clean checkout of revision 38a8a02 with an empty build folder (see
+runs/top_closure.rst, section 22), and from T15e, the eco stage of
+revision d2908b6 on T15's routed top (section 23). **The release is not
+signed off.**
 
-- `nbic_port` is signed off: its whole sign-off run on T13's partition
-  ends in SIGNOFF PASS (27 checks passed). T13 rebuilt the partition
-  identical to P9, T9 and T11.
-- `nbic_top` is routed to GDS, and its sign-off run in T13e ends in SIGNOFF
-  FAIL with 26 checks passed. Slack now passes in both modes at every
-  corner (functional setup +15.0 ps at SS, functional hold +5.3 ps at FF,
-  shift hold +7.5 ps at SS and +1.2 ps at FF), as do DRC, LVS, clocks, IR
-  drop and gate-level simulation. Mutants are open on the tool row below.
-  The levels and record checks failed because the partition's sign-off ran
-  beside the top's in T13e's scratch build and not ahead of it, which also
-  left the partitions out of the top's power figure; the run with --record
-  that follows it is given in runs/top_closure.rst, section 18. Of the own
-  checks run on T13e, scan shift passes, the targets check fails on
-  clk_core insertion and four offsets, and flat timing fails on one shift
-  path at SS (-3.5 ps). The hand-off was not run on T13e.
+- `nbic_port` is signed off: its whole sign-off run in T15 ends in SIGNOFF
+  PASS (27 checks passed; setup +9.1 ps at SS, hold +3.2 ps at FF). T15
+  rebuilt the partition identical to P10.
+- `nbic_top` is routed to GDS, and its sign-off run in T15 ends in SIGNOFF
+  FAIL with 26 checks passed; DRC, LVS, IR drop, levels and record pass.
+  Hold passes in both modes at every corner (shift hold +3.1 ps at FF,
+  functional hold +7.8 ps at FF). Two checks fail on one item each:
+  functional setup misses by 0.3 ps at SS on one input port path
+  (cfg_in_data[13]), and the clock slew of one clk_core leaf is 64.3 ps at
+  TT against 60 on 11 pins. Mutants are open on the tool row below.
+- The setup miss came from the eco stage, which read its port budgets on
+  the placement estimate and so read every input path 26.6 ps better than
+  sign-off. Revision d2908b6 reads them on the extracted database, and
+  T15e, its eco stage on T15's routed top, passes slack in both modes at
+  every corner (functional setup +15.2 ps at SS) and flat timing. Its sign-off run ends in SIGNOFF FAIL with 27
+  checks passed, on the clock slew alone; the pending row that lists the
+  slew miss was written after that run.
+- Of the own checks in T15, scan shift, the reset simulation, the macro pin
+  probes, the mutant proofs and the hand-off pass. Flat timing fails only on
+  the setup path above (-0.6 ps), and the shift miss of earlier runs into
+  the partitions' scan inputs is closed (+18.2 ps at SS). The targets check
+  fails on clk_core insertion (403.5 ps) and skew (90.7 ps) and on three
+  offsets.
 
-The revisions after 3f24084 change the partition's flow constraints (its
-scan inputs are repaired with 15 ps more hold, for the flat timing miss)
-and add the mutant proofs. The partition built on them (run P10, revision
-f1f94c7) ends its sign-off in SIGNOFF PASS, and its view's hold check on
-the scan inputs is some 24 ps lower at SS.
-
-Run T14, a `make signoff` from a clean checkout of revision 227647b with an
-empty build folder, is the first top built on that partition, and it does
-not confirm T13e (runs/top_closure.rst, section 20). The partition came
-out identical to P10 and passes its sign-off again. At the top, two shift
-port paths from rst_rx1_n and rst_rx2_n read 31 ps under zero once
-extracted, and the eco stage put in 11 port hold buffers, whose detailed
-route of the whole top first stopped on a pin without access point
-(DRT-1231; the stage now routes again, revision 6a6a25e) and then moved
-the clk_core wires around u_cfg_engine. The top's sign-off run then ends in
-SIGNOFF FAIL with 24 checks passed (DRC and LVS among them). It fails on
-slack (functional setup -54.6 ps at SS from u_cfg_engine, shift hold
--32.3 ps at FF on the rst_rx2_n path), on the configuration outputs' port
-skew, and on levels and record, since the partition's second sign-off run
-overlapped it. The targets check gives clk_core
-410.2 ps of insertion and 94.8 ps of skew. T13e's figures therefore stay
-the best measured ones, and the table below gives them. The run records
-are in runs/, the closure runs in runs/top_closure.rst.
+T15's eco stage needed no port hold buffer and so no detailed route, where
+T14's needed 11: the route stage's shift repair now gives the reset ports
+50 ps and the partitions' scan inputs 20 ps more hold margin (revision
+38a8a02). T15's clock figures show that the clk_core skew of T14 (94.8 ps)
+came from its tree as routed, not from T14's ECO route as first thought;
+T13e's earlier tree gave 369.1 ps of insertion and 47.2 ps of skew, the
+best figures measured.
 
 ## Targets and results
 
 Timing figures are sign-off's, extracted, with 5% derates and 30 ps setup
 uncertainty, at the corner named. Figures that rest on the fakeram views
 are estimates, since those views are typical only. T11 is revision
-5ed048e, T13 revision 203ce98, and T13e the eco stage of revision 3f24084
-on T13.
+5ed048e, T13e the eco stage of revision 3f24084 on T13 (revision 203ce98),
+T15 the clean run of revision 38a8a02, and T15e the eco stage of revision
+d2908b6 on T15.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T13e, top bench workload |
-| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T13 |
-| Partition utilization | 57% | 57.8% | T11 |
-| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T13 |
-| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T13e |
-| Partition setup and hold, SS and FF | met | setup +7.9 ps, hold +3.3 ps (FF) | T13 partition, sign-off in T13e's build |
-| Top setup, func | met | +15.0 ps at SS | T13e |
-| Top hold, func | met | +32.7 ps SS, +19.7 ps TT, +5.3 ps FF | T13e |
-| Top hold, shift | met | +7.5 ps SS, +9.6 ps TT, +1.2 ps FF | T13e |
-| clk_core insertion, skew | 350 ps, 80 ps | 369.1 ps, 47.2 ps (SS) | T13e, check_targets |
-| clk_rx insertion, skew | 595 ps, 100 ps | 291 to 317 ps, 29 ps (SS) | T13e, check_targets |
-| Scheduled offsets | at most 120 ps, listed | 4 of 26 pins outside the schedule's tolerance, none more than 9.0 ps beyond it | T13e, check_targets |
-| Clock slew | 60 ps | 53.0 ps at TT | T13e |
-| Hold buffers | 8% partition, 10% top | 0.5%, 6.2% of cell area | T11 partition, T13e top |
-| SLVT share | at most 28% | 10.7%, 5.8% of cells | T11 partition, T13e top |
-| Plain channels | at most 10 um | 7.0 um | T11 floorplan check |
-| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top (VDD) | T11 partition, T13e top |
-| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T13e |
+| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T15, top bench workload |
+| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T15 |
+| Partition utilization | 57% | 57.8% | T15 floorplan check |
+| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T15 |
+| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T15 |
+| Partition setup and hold, SS and FF | met | setup +9.1 ps, hold +3.2 ps (FF) | T15 |
+| Top setup, func | met | -0.3 ps at SS (one port path); +15.2 ps at SS after the eco fix | T15; T15e |
+| Top hold, func | met | +26.7 ps SS, +18.0 ps TT, +7.8 ps FF | T15 |
+| Top hold, shift | met | +26.7 ps SS, +18.0 ps TT, +3.1 ps FF | T15 |
+| clk_core insertion, skew | 350 ps, 80 ps | 403.5 ps, 90.7 ps (SS); best 369.1 ps, 47.2 ps | T15, check_targets; best T13e |
+| clk_rx insertion, skew | 595 ps, 100 ps | 291 to 317 ps, 29 to 35 ps (SS) | T15, check_targets |
+| Scheduled offsets | at most 120 ps, listed | 3 of 26 pins outside the schedule's tolerance, none more than 12.6 ps beyond it; all within 120 ps | T15, check_targets |
+| Clock slew | 60 ps | 64.3 ps at TT on 11 pins of one leaf (T13e: 53.0 ps) | T15 |
+| Hold buffers | 8% partition, 10% top | 0.5%, 7.4% of cell area | T11 partition, T15 top |
+| SLVT share | at most 28% | 10.7%, 5.5% of cells | T11 partition, T15 top |
+| Plain channels | at most 10 um | 7.0 um | T15 floorplan check |
+| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top | T15 |
+| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T15 |
 
 ## Verification
 
 | Check | Result | Run |
 |---|---|---|
-| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T11 |
-| nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T13e |
-| gate-level simulation | both levels, synthesized and final netlists: pass | T13 partition, T13e top |
-| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T11 |
-| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | make mutant-proofs on revision c5b4b8b |
+| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T15 |
+| nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T15 |
+| gate-level simulation | both levels, synthesized and final netlists: pass | T15 |
+| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T15 |
+| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | T15 |
 | model check | MODEL PASS, with the large-tone acquisition case | make check on revision 4ac0a53 |
-| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T11 partition, T13e top |
-| four-state reset simulation | both levels: no control output unknown after reset | T11 |
-| flat timing | functional mode passes (setup +7.9 ps SS, hold +3.3 ps FF); shift hold +1.3 ps at FF, -3.5 ps at SS on one path (see the open items) | T13e |
+| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T15 |
+| four-state reset simulation | both levels: no control output unknown after reset | T15 |
+| flat timing | shift hold passes (+18.2 ps SS, +2.9 ps FF), functional hold passes (+3.2 ps FF); functional setup -0.6 ps at SS on the cfg_in_data[13] port path; T15e passes every run (setup +9.1 ps SS, hold +3.2 ps FF, shift hold +2.8 ps FF) | T15; T15e |
 
 ## Repository
 
@@ -145,31 +138,30 @@ PASS counts as signed off.
 
 ## Open items
 
-The open items of run T13e stand in signoff/pending, each with its figure
-and cause. In short:
+The open items stand in signoff/pending, each with its figure and cause.
+In short:
 
-- Flat timing misses shift hold by 3.5 ps at SS on one path, scan_rx0_in[2]
-  into partition 0's first scan flop, which sign-off reads at +7.6 ps on
-  the partition's view. The view carries the partition's clk_rx insertion
-  without derate, and flat timing derates it. The partition's flow now
-  repairs its scan inputs with 15 ps more hold (revision 964919a), which
-  did not close it: on run T14, the first top built on that partition,
-  the path reads -6.9 ps flat at SS, most likely because the view then
-  asks the top for less hold. The margin would belong in the top's repair
-  of those paths.
-- clk_core insertion is 369.1 ps against 350, after three trunk designs
-  (T13e). T14 measured 410.2 ps and a skew of 94.8 ps after its ECO route.
-- Four of 26 SRAM clock pins lie outside their scheduled offsets, all late,
-  none more than 9.0 ps beyond the tolerance and all within the 120 ps
+- The final confirmation, one make signoff from a clean checkout that ends
+  in SIGNOFF PASS at both levels, has not been reached. T15 is a clean run
+  of revision 38a8a02; its top fails sign-off on one setup path (-0.3 ps)
+  and on one clock leaf's slew, and the revision that fixes the setup
+  reading (d2908b6) has run only as an eco stage on T15's routed top (T15e).
+- Clock slew: one clk_core leaf, clkbuf_leaf_114, spans 35 um against the
+  tree's 24 um cluster diameter, and its 11 farthest pins reach 64.3 ps at
+  TT against 60 in T15 (50.5 ps in T14 on the same tree, whose route of
+  that net had 11.0 fF of wire against 19.5 fF). A split of the wide
+  leaves, tried at the clock tree stage, made the tree 25 ps later and
+  24 ps wider, so it was not kept; no fix is in a run.
+- clk_core insertion and skew: 403.5 ps and 90.7 ps at SS in T15 against
+  350 and 80. The tree stage read 383.4 and 56.2 ps, and routing added the
+  rest, with the latest sinks in u_cfg_engine. T13e's earlier tree gave
+  369.1 and 47.2 ps. Insertion has three trunk designs behind it; the skew
+  has no fix in a run yet.
+- Three of 26 SRAM clock pins lie outside their scheduled offsets in T15,
+  none more than 12.6 ps beyond the tolerance and all within the 120 ps
   limit, after three designs of the offset taps.
 - Mutants: the top bench catches 25 of 30 (bar 26). Sign-off does not try
   the survivors for equivalence on a design of this size, also with
   patience 4, so the row is marked as a tool fault. make mutant-proofs
   proves two of the five survivors to change no output, and make probes
   stands in for the other three.
-- The final confirmation, one make signoff from a clean checkout, has not
-  passed: run T14 (revision 227647b, resumed at 6a6a25e in its eco stage)
-  fails the top's slack after the eco stage's port hold buffers and their
-  detailed route. The rst_rx port paths need their hold margin before
-  routing, and an ECO route must keep the clock wires; neither is in a run
-  yet.
