@@ -665,9 +665,10 @@ extracted delays on the rst_rx port paths has not been traced.
 22 Run T15
 ==========
 
-The two fixes that section 20 names for the rst_rx port paths went into
-revision 38a8a02, in the route stage's shift session, before any wire is
-routed. That session now lowers the minimum input delay of the reset ports
+The hold margin that section 20 asks for on the rst_rx port paths before
+routing, and the margin on the partitions' scan inputs that it places in
+the top's repair, went into revision 38a8a02, in the route stage's shift
+session, before any wire is routed. That session now lowers the minimum input delay of the reset ports
 (rst_core_n and rst_rx0_n to rst_rx7_n) by 50 ps and that of the
 partitions' scan inputs (scan_rx0_in to scan_rx7_in) by 20 ps, against
 the reference register of the shift constraints, so that its hold repair
@@ -697,7 +698,7 @@ The scan inputs take 20 ps since flat timing read the path into partition
 0's first scan flop 11 ps worse than the partition's view (section 18)
 and T14 left it at -6.9 ps flat. On T14's clock tree database the
 session with these margins puts in 6,176 hold buffers (450.2 um2), 58 more
-than T14's 6,118, all on these ports' paths.
+than T14's 6,118.
 
 T15 is a make signoff from a clean checkout of revision 38a8a02 with an
 empty build folder, which took 3 h 43 min. The
@@ -766,8 +767,14 @@ centroid, driven from the same net. It split 57 leaves, and the stage's
 report read clk_core at 408.7 ps of insertion and 80.1 ps of skew at SS,
 against 383.4 and 56.2 ps without it (setup -0.5 ps against +1.0 ps), since
 each new buffer hangs a long wire on its parent net. It was not committed.
-A stronger buffer at the wide leaves, or a split that keeps the parent
-nets' loads, are the next candidates.
+A second try in the same scratch build put a BUFx16f in place of the
+BUFx12 at each of the 50 wide leaves: the stage read 384.2 ps and 59.4 ps
+(setup +0.5 ps), and the placement estimate at TT gave acc_wdata[4]'s
+clock pin 29.7 ps of slew against 33.2 ps on T15's tree. That estimate
+reads the pin at half of its extracted 64.3 ps, so the some 10% gained
+there does not show that the routed pin would meet 60 ps, and this was
+not committed either. A split that keeps the parent nets' loads, or a
+bound on the routed wire of each leaf, are the next candidates.
 
 Of the own checks, scan shift (4 and 36 chains) and the reset simulation
 pass at both levels, and the macro pin probes, the mutant proofs and the
