@@ -869,3 +869,203 @@ proc balance_scan_star {port mux_pins corner master_name step_ps prefix} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Leaves on the extracted tree
+# ----------------------------------------------------------------------------
+# The leaf buffers of the tree builder, the stray registers' buffers and the
+# split leaves below, each as instance -> register clock pin names
+proc clock_leaves {clock} {
+    set block  [ord::get_db_block]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_leaf_* $name] && ![string match clock_stray_* $name]
+            && ![string match clock_leaf_split_* $name]} continue
+        set pins {}
+        foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match SDF* $master] || [string match DFF* $master]} {
+                lappend pins [iterm_name $iterm]
+            }
+        }
+        if {![llength $pins] || [clock_of_pin [lindex $pins 0]] ne $clock} continue
+        dict set leaves $name $pins
+    }
+    return $leaves
+}
+
+# Earliest and latest clock arrival (ps) over pins at a corner, as
+# clock_arrival_ps reads them, with the search brought up to date once
+proc arrival_range {pins corner} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin_name $pins {
+        set pin [sta::find_pin $pin_name]
+        set arrival ""
+        if {$pin ne "NULL" && $pin ne ""} {
+            dict for {clock by_corner} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+                if {[dict exists $by_corner $corner]} {
+                    set arrival [expr {[dict get $by_corner $corner] * 1e12}]
+                    break
+                }
+            }
+        }
+        if {$arrival eq ""} {
+            error "no clock arrival at $pin_name"
+        }
+        lappend times $arrival
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Worst slew (ps) over pins, at the corners loaded
+proc worst_slew_ps {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# The skew of a clock's registers is brought within a window on the
+# extracted delays. Every leaf with a register clocked earlier than the
+# latest register less the window takes its buffer one threshold flavour
+# slower (SLVT to LVT, LVT to RVT), all such leaves at once in a step, and
+# a leaf whose registers then come later than the latest, or whose clock
+# slew exceeds the limit, takes its step back. Two steps are taken, and
+# then the same two for the buffers one level up, which drive leaves, for
+# the registers that the leaves leave early. A leaf over the slew limit,
+# which the eco stage splits, may not take a step that adds to its slew;
+# the buffers above it may. The footprint and pins stay,
+# so no wire changes. Writes a line a buffer moved and returns the latest
+# and earliest arrival before and after.
+proc group_ranges {groups corner} {
+    set ranges [dict create]
+    dict for {name pins} $groups {
+        dict set ranges $name [arrival_range $pins $corner]
+    }
+    return $ranges
+}
+
+proc balance_leaves {clock corner window slew_limit report} {
+    global swapped
+    set block  [ord::get_db_block]
+    set leaves [clock_leaves $clock]
+    set parents [dict create]
+    dict for {name pins} $leaves {
+        set driver [net_driver [[[$block findInst $name] findITerm A] getNet]]
+        if {$driver eq ""} continue
+        set parent [[$driver getInst] getName]
+        if {![string match clkbuf_* $parent] || [string match clkbuf_leaf_* $parent]} continue
+        if {![dict exists $parents $parent]} {
+            dict set parents $parent {}
+        }
+        dict set parents $parent [concat [dict get $parents $parent] $pins]
+    }
+    set ranges [group_ranges $leaves $corner]
+    set latest [tcl::mathfunc::max {*}[lmap {name range} $ranges {lindex $range 1}]]
+    set before [tcl::mathfunc::min {*}[lmap {name range} $ranges {lindex $range 0}]]
+    set floor  [expr {$latest - $window}]
+    # An instance moved once keeps its entry in the swap list when a later
+    # step is taken back
+    set moved [dict create]
+    foreach group [list $leaves $parents] {
+        foreach step {1 2} {
+            set ranges [group_ranges $group $corner]
+            set tried [dict create]
+            set slews [dict create]
+            dict for {name range} $ranges {
+                if {[lindex $range 0] >= $floor} continue
+                dict set slews $name [worst_slew_ps [dict get $group $name]]
+            }
+            dict for {name range} $ranges {
+                if {[lindex $range 0] >= $floor} continue
+                set inst [$block findInst $name]
+                set was  [[$inst getMaster] getName]
+                set flavour [expr {[string match *_SL $was] ? "L" : ([string match *_L $was] ? "R" : "")}]
+                if {$flavour ne "" && [swap_flavour $inst $flavour]} {
+                    dict set tried $name $was
+                }
+            }
+            if {![dict size $tried]} continue
+            set after_step [group_ranges $group $corner]
+            dict for {name was} $tried {
+                lassign [dict get $ranges $name] low high
+                lassign [dict get $after_step $name] new_low new_high
+                set slew [worst_slew_ps [dict get $group $name]]
+                set inst [$block findInst $name]
+                # A leaf already over the slew limit is split afterwards
+                # (leaf_splits); a step may not add to its slew
+                set slew_bound [expr {max($slew_limit, [dict get $slews $name] + 1.0)}]
+                if {$new_high > $latest || $new_low <= $low || $slew > $slew_bound} {
+                    $inst swapMaster [[ord::get_db] findMaster $was]
+                    if {![dict exists $moved $name]} {
+                        dict unset swapped $name
+                    }
+                    puts $report [format "%-44s %-26s kept, %6.1f..%6.1f ps would go to %6.1f..%6.1f ps, slew %4.1f ps" \
+                        $name $was $low $high $new_low $new_high $slew]
+                    continue
+                }
+                dict set moved $name 1
+                puts $report [format "%-44s %-26s to %-26s %6.1f..%6.1f ps to %6.1f..%6.1f ps, slew %4.1f ps" \
+                    $name $was [[$inst getMaster] getName] $low $high $new_low $new_high $slew]
+            }
+        }
+    }
+    set ranges [group_ranges $leaves $corner]
+    set after_high [tcl::mathfunc::max {*}[lmap {name range} $ranges {lindex $range 1}]]
+    set after_low  [tcl::mathfunc::min {*}[lmap {name range} $ranges {lindex $range 0}]]
+    return [list $latest $before $after_low $after_high]
+}
+
+# Leaves whose clock slew at a register exceeds the limit, each with the
+# part of its registers to go on a leaf buffer of their own: the sinks are
+# cut at the widest gap between their locations along the longer side of
+# their extent, and the part whose centre lies farther from the buffer
+# goes. A line a leaf: {leaf x y {pins}}, with the part's centre in
+# database units.
+proc leaf_splits {clock slew_limit} {
+    set block  [ord::get_db_block]
+    set splits {}
+    dict for {name pins} [clock_leaves $clock] {
+        if {[worst_slew_ps $pins] <= $slew_limit} continue
+        set inst [$block findInst $name]
+        set sinks {}
+        foreach pin $pins {
+            set slash [string last / $pin]
+            lassign [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] getLocation] x y
+            lappend sinks [list $x $y $pin]
+        }
+        set xs [lmap s $sinks {lindex $s 0}]
+        set ys [lmap s $sinks {lindex $s 1}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$dx >= $dy ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set cut 1
+        set widest -1
+        for {set k 1} {$k < [llength $sorted]} {incr k} {
+            set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $k
+            }
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set best ""
+        foreach part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+            set cx [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 0}]] / [llength $part]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 1}]] / [llength $part]}]
+            set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+            if {$best eq "" || $distance > [lindex $best 0]} {
+                set best [list $distance $cx $cy [lmap s $part {lindex $s 2}]]
+            }
+        }
+        lappend splits [list $name [lindex $best 1] [lindex $best 2] [lindex $best 3]]
+    }
+    return $splits
+}

@@ -175,6 +175,25 @@ close $balance_report
 puts [exec cat $build_dir/eco_balance.txt]
 
 # ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+# Routing spread the clk_core registers from 56.2 ps at the tree stage to
+# 90.7 ps (run T15). On the extracted delays the leaves of the earliest
+# registers take slower buffers of the same footprint (balance_leaves in
+# clock_tree.tcl), so that no wire changes; the setup and hold swaps below
+# then see the moved clocks.
+if {[info exists skew_balance]} {
+    set skew_report [open $build_dir/eco_skew.txt w]
+    foreach {clock window} $skew_balance {
+        lassign [balance_leaves $clock SS $window $clock_leaf_slew_ps $skew_report] latest before after after_latest
+        puts $skew_report [format "%s at SS: registers %.1f to %.1f ps before, %.1f to %.1f ps after, window %.1f ps" \
+            $clock $before $latest $after $after_latest $window]
+    }
+    close $skew_report
+    puts [exec cat $build_dir/eco_skew.txt]
+}
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 # Every cell on each path within the margin, worst paths first, a round at
@@ -344,6 +363,34 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     puts [format "eco: hold round %d, %d paths, %d cells one flavour slower, %d taken back for setup, setup %.1f ps, hold %.1f ps" \
         $round [llength $paths] $moved $taken_back [sta::worst_slack -max] [sta::worst_slack -min]]
     if {!$moved} break
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves over the slew limit
+# ----------------------------------------------------------------------------
+# A leaf of the tree builder can join two groups of registers some 20 um
+# apart (run T15: clkbuf_leaf_114, 25 registers beside the buffer and 11 at
+# 21 um, whose clock pins read 70.7 ps of slew at SS and 64.3 ps at TT on
+# the extracted wires). Each leaf with a register over the slew limit at
+# SS is listed here with the part of its registers that gets a leaf buffer
+# of its own; the shift hold session (eco_hold.tcl) puts it in and routes
+# it with its own edits.
+set leaf_file [open $build_dir/eco_leaf.txt w]
+set leaf_count 0
+if {[info exists clock_leaf_slew_ps]} {
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_virtual]} continue
+        foreach entry [leaf_splits [get_name $clock] $clock_leaf_slew_ps] {
+            puts $leaf_file $entry
+            puts [format "eco: leaf %s over %.0f ps of clock slew, %d registers to a leaf of their own" \
+                [lindex $entry 0] $clock_leaf_slew_ps [llength [lindex $entry 3]]]
+            incr leaf_count
+        }
+    }
+}
+close $leaf_file
+if {$leaf_count && ![info exists shift_sdc]} {
+    error "eco: $leaf_count leaves to split, and no shift hold session to route them"
 }
 
 puts [format "eco: after, %d cells swapped, setup %.1f ps, hold %.1f ps" \

@@ -72,10 +72,68 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
+set split [dict create]
+# Leaves that eco.tcl found over the clock slew limit: the listed registers
+# go to a new leaf buffer of the same cell at their centre, driven from the
+# leaf's own input net, so that they stay at the depth of the other leaves.
+# Both halves then drive a fraction of the wire, and would come earlier
+# than the leaves that the skew balance of eco.tcl moved later (run T16v:
+# clkbuf_leaf_114 at SLVT held the earliest registers, 317.4 ps at SS,
+# against 326.4 ps for the next): both take the RVT flavour of the cell,
+# the slowest step of that balance.
+set split_insts {}
+set leaf_file $build_dir/eco_leaf.txt
+if {![file exists $leaf_file]} {
+    error "eco_hold: no $leaf_file"
+}
+set in [open $leaf_file]
+while {[gets $in line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    lassign $line leaf_name x y pins
+    set leaf [$block findInst $leaf_name]
+    if {$leaf eq "NULL"} {
+        error "eco_hold: no leaf $leaf_name"
+    }
+    set in_net  [[$leaf findITerm A] getNet]
+    set out_net [[$leaf findITerm Y] getNet]
+    set name    clock_leaf_split_[llength $split_insts]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$leaf getMaster] getName] _ASAP7_75t_R rvt_name
+    set rvt     [$db findMaster $rvt_name]
+    if {$rvt eq "NULL"} {
+        error "eco_hold: no cell $rvt_name"
+    }
+    $leaf swapMaster $rvt
+    set inst    [odb::dbInst_create $block $rvt $name]
+    set new_net [odb::dbNet_create $block ${name}_out]
+    $new_net setSigType CLOCK
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $new_net
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set sink  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$sink eq "NULL"} {
+            error "eco_hold: no register for $pin"
+        }
+        set iterm [$sink findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $out_net} {
+            error "eco_hold: $pin is not on $leaf_name"
+        }
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend split_insts $inst
+    foreach net [list $in_net $out_net $new_net] {
+        dict set split [$net getName] $net
+    }
+    puts [format "eco_hold: %d registers of %s go to %s" [llength $pins] $leaf_name $name]
+}
+close $in
+
 set report [open $build_dir/eco_hold.txt w]
 puts [format "eco_hold: before, hold %.1f ps" [sta::worst_slack -min]]
 set added {}
-set split [dict create]
 for {set round 0} {$round < $port_hold_rounds} {incr round} {
     set short [short_port_paths $port_hold_margin]
     if {![dict size $short]} break
@@ -111,12 +169,13 @@ puts [exec cat $build_dir/eco_hold.txt]
 puts [format "eco_hold: %d buffers, %d port paths left under zero, hold %.1f ps" \
     [llength $added] [dict size $left] [sta::worst_slack -min]]
 
-if {[llength $added]} {
+set new_insts [concat $added $split_insts]
+if {[llength $new_insts]} {
     # Only the new buffers move: every other placed cell is locked while
     # they are legalized beside their pins.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }

@@ -105,6 +105,16 @@ set clock_tree_options {
 # Leaf buffer of a register that the tree builder joined to an upper level
 set stray_clock_buffer     BUFx12_ASAP7_75t_SL
 
+# Clock slew limit (ps) of a register's clock pin at SS on the extracted
+# routed tree. Sign-off limits clock slew to 60 ps at TT, and the tree is
+# built to meet it at the slow corner; a leaf over this figure is split in
+# the eco stage. The figure also bounds the skew balance's slower leaves.
+set clock_leaf_slew_ps     58
+# Skew window (ps) of each clock's registers on the extracted delays, which
+# the eco stage's leaf balance aims at: the specification's 80 ps for
+# clk_core, less 6 ps for the finished routes and extraction.
+set skew_balance           {clk_core 74}
+
 # An SRAM clock pin is hung by a buffer of its own (about 25 ps) on a tree
 # net within this distance (um).
 set offset_reach           120
