@@ -173,15 +173,16 @@ caf8f62.
 | C2    | make signoff has never run end to end from a | medium   | Run make signoff from a clean        | make signoff             | fixed: run T9 was the first such |
 |       | clean checkout. Runs P9 and T6f were built   |          | checkout.                            |                          | run (revision f9e184a). The      |
 |       | stage by stage, and a view that an earlier   |          |                                      |                          | README now gives the figures of  |
-|       | stage left behind can go unnoticed. The top  |          |                                      |                          | T15, a make signoff from a clean |
-|       | was placed on a partition view whose LEF     |          |                                      |                          | checkout of revision 38a8a02     |
-|       | changed afterwards (signoff/pending,         |          |                                      |                          | with an empty build folder: the  |
-|       | nbic_top:macros).                            |          |                                      |                          | partition, identical to P10,     |
-|       |                                              |          |                                      |                          | ends in SIGNOFF PASS, and the    |
-|       |                                              |          |                                      |                          | top in SIGNOFF FAIL with the     |
-|       |                                              |          |                                      |                          | open items of signoff/pending    |
-|       |                                              |          |                                      |                          |                                  |
-|       |                                              |          |                                      |                          |                                  |
+|       | stage left behind can go unnoticed. The top  |          |                                      |                          | T16, a clean checkout of         |
+|       | was placed on a partition view whose LEF     |          |                                      |                          | revision 816aa6b with an empty   |
+|       | changed afterwards (signoff/pending,         |          |                                      |                          | build folder; its stages ran     |
+|       | nbic_top:macros).                            |          |                                      |                          | under make signoff, and its      |
+|       |                                              |          |                                      |                          | sign-off runs and own checks     |
+|       |                                              |          |                                      |                          | were started by hand with the    |
+|       |                                              |          |                                      |                          | same commands, side by side. The |
+|       |                                              |          |                                      |                          | partition ends in SIGNOFF PASS;  |
+|       |                                              |          |                                      |                          | the top's open items are in      |
+|       |                                              |          |                                      |                          | signoff/pending                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
 | C3    | The statuses of this table were out of date. | low      | Every row checked against the        | this table               | fixed by this update             |
 |       | R3's four-state simulation was listed as not |          | repository and against runs P9 and   |                          |                                  |

@@ -49,6 +49,8 @@ T15    nbic_top   sign-off            -0.3          -0.3        +3.1     0      
 T15e   nbic_top   sign-off            +15.2         0           +3.1     0         0      6,972        eco of d2908b6 on T15
 P11v   nbic_port  sign-off            +9.1          0           +3.2     0         0      3,609        eco of 816aa6b on T15; PASS
 T16v   nbic_top   sign-off            +15.1         0           +4.0     0         0      6,972        split, early balance, on T15
+P11    nbic_port  sign-off            +9.1          0           +3.2     0         0      3,609        clean run 816aa6b; PASS
+T16    nbic_top   sign-off            +15.1         0           +4.2     0         0      6,972        clean run 816aa6b; OPEN
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
@@ -61,7 +63,7 @@ partition_timing.rst (P2 to P6), top_timing.rst (T1 to T5), top_clock.rst
 T16, P11v). T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
 identical to P9, and T14 and T15 identical to P10. T13's figures are the flow's own at its eco stage, with
 hold at FF in functional mode, T13e's hold is shift output hold at FF,
-and T14's, T15's and T15e's hold is shift hold at FF. The hold figures of T8 to T11e are the worst over both
+and T14's, T15's, T15e's, T16v's and T16's hold is shift hold at FF. The hold figures of T8 to T11e are the worst over both
 modes (shift output hold at FF for T8 to T9e, shift input hold at SS for
 T11), and the DRC count of T9 is that of the deck's sampled windows. T10's
 hold figure is the flow's at global route.

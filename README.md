@@ -12,51 +12,42 @@ in the top `nbic_top`, together with 18 SRAM macros.
 
 ![nbic_top after routing](runs/nbic_top_final.png)
 
-The routed top of run T15, the clean-checkout run of revision 38a8a02:
+The routed top of run T16, the clean-checkout run of revision 816aa6b:
 the eight partitions along the south edge, the capture buffers at their
 north ends, the engine state and bin power macros north-west and
 north-east of the PLL keep-out, and the clk_core logic around the
 keep-out.
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3. Its figures come from run T15, a `make signoff` from
-a clean checkout of revision 38a8a02 with an empty build folder (see
-runs/top_closure.rst, section 22), and from T15e, the eco stage of
-revision d2908b6 on T15's routed top (section 23). **The release is not
-signed off.**
+This is release 1.4. Its figures come from run T16, a `make signoff` from
+a clean checkout of revision 816aa6b with an empty build folder (see the
+record "Runs T7 to T16: closure of the top's misses", sections 25 and 26). Its stages ran under make
+signoff; its sign-off runs and own checks were started by hand with make
+signoff's commands on its build, side by side rather than one after
+another, so that they could end within the working session. **The
+release is not signed off.**
 
-- `nbic_port` is signed off: its whole sign-off run in T15 ends in SIGNOFF
-  PASS (27 checks passed; setup +9.1 ps at SS, hold +3.2 ps at FF). T15
-  rebuilt the partition identical to P10.
-- `nbic_top` is routed to GDS, and its sign-off run in T15 ends in SIGNOFF
-  FAIL with 26 checks passed; DRC, LVS, IR drop, levels and record pass.
-  Hold passes in both modes at every corner (shift hold +3.1 ps at FF,
-  functional hold +7.8 ps at FF). Two checks fail on one item each:
-  functional setup misses by 0.3 ps at SS on one input port path
-  (cfg_in_data[13]), and the clock slew of one clk_core leaf is 64.3 ps at
-  TT against 60 on 11 pins. Mutants are open on the tool row below.
-- The setup miss came from the eco stage, which read its port budgets on
-  the placement estimate and so read every input path 26.6 ps better than
-  sign-off. Revision d2908b6 reads them on the extracted database, and
-  T15e, its eco stage on T15's routed top, passes slack in both modes at
-  every corner (functional setup +15.2 ps at SS) and flat timing. Its sign-off run ends in SIGNOFF FAIL with 27
-  checks passed, on the clock slew alone; the pending row that lists the
-  slew miss was written after that run.
-- Of the own checks in T15, scan shift, the reset simulation, the macro pin
-  probes, the mutant proofs and the hand-off pass. Flat timing fails only on
-  the setup path above (-0.6 ps), and the shift miss of earlier runs into
-  the partitions' scan inputs is closed (+18.2 ps at SS). The targets check
-  fails on clk_core insertion (403.5 ps) and skew (90.7 ps) and on three
-  offsets.
-
-T15's eco stage needed no port hold buffer and so no detailed route, where
-T14's needed 11: the route stage's shift repair now gives the reset ports
-50 ps and the partitions' scan inputs 20 ps more hold margin (revision
-38a8a02). T15's clock figures show that the clk_core skew of T14 (94.8 ps)
-came from its tree as routed, not from T14's ECO route as first thought;
-T13e's earlier tree gave 369.1 ps of insertion and 47.2 ps of skew, the
-best figures measured.
+- `nbic_port` is signed off: its sign-off run in T16 ends in SIGNOFF PASS
+  (27 checks passed; setup +9.1 ps at SS, hold +3.2 ps at FF).
+- `nbic_top`: SIGNOFF OPEN, with only the mutants' tool row open. Its eco
+  stage now brings the clk_core registers within 74 ps
+  of each other on the extracted delays (the earliest leaves take slower
+  threshold flavours of the same cells, no wire changes) and splits the
+  one clock leaf whose far pins were over the slew limit (clkbuf_leaf_114,
+  11 registers on a leaf buffer of their own). In T16's sign-off run,
+  slack passes every item (functional setup +15.1 ps at SS, hold +6.5 ps
+  at FF, shift hold +4.2 ps at FF) and the clocks check passes every item.
+  The top's whole sign-off run ends in SIGNOFF OPEN with 28 checks
+  passed, DRC, LVS, IR drop (1.37%), levels and record among them; the
+  only item open is mutants, on its 'tool:' row below.
+- Own checks in T16: the targets check passes clk_core skew (74.0 ps at
+  SS) and every item but clk_core insertion (404.0 ps) and one offset
+  (u_state0, 8.5 ps beyond its tolerance), the two items with three
+  attempts behind them. Flat timing passes in all four runs, and scan
+  shift, the reset simulation, the macro pin probes, the mutant proofs and
+  the hand-off (with its Liberty check and offset list) pass, each with its
+  -bad rule.
 
 ## Targets and results
 
@@ -64,43 +55,43 @@ Timing figures are sign-off's, extracted, with 5% derates and 30 ps setup
 uncertainty, at the corner named. Figures that rest on the fakeram views
 are estimates, since those views are typical only. T11 is revision
 5ed048e, T13e the eco stage of revision 3f24084 on T13 (revision 203ce98),
-T15 the clean run of revision 38a8a02, and T15e the eco stage of revision
-d2908b6 on T15.
+T15 the clean run of revision 38a8a02, T15e the eco stage of revision
+d2908b6 on T15, and T16 the clean run of revision 816aa6b.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T15, top bench workload |
-| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T15 |
-| Partition utilization | 57% | 57.8% | T15 floorplan check |
-| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T15 |
-| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T15 |
-| Partition setup and hold, SS and FF | met | setup +9.1 ps, hold +3.2 ps (FF) | T15 |
-| Top setup, func | met | -0.3 ps at SS (one port path); +15.2 ps at SS after the eco fix | T15; T15e |
-| Top hold, func | met | +26.7 ps SS, +18.0 ps TT, +7.8 ps FF | T15 |
-| Top hold, shift | met | +26.7 ps SS, +18.0 ps TT, +3.1 ps FF | T15 |
-| clk_core insertion, skew | 350 ps, 80 ps | 403.5 ps, 90.7 ps (SS); best 369.1 ps, 47.2 ps | T15, check_targets; best T13e |
-| clk_rx insertion, skew | 595 ps, 100 ps | 291 to 317 ps, 29 to 35 ps (SS) | T15, check_targets |
-| Scheduled offsets | at most 120 ps, listed | 3 of 26 pins outside the schedule's tolerance, none more than 12.6 ps beyond it; all within 120 ps | T15, check_targets |
-| Clock slew | 60 ps | 64.3 ps at TT on 11 pins of one leaf (T13e: 53.0 ps) | T15 |
-| Hold buffers | 8% partition, 10% top | 0.5%, 7.4% of cell area | T11 partition, T15 top |
-| SLVT share | at most 28% | 10.7%, 5.5% of cells | T11 partition, T15 top |
-| Plain channels | at most 10 um | 7.0 um | T15 floorplan check |
-| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top | T15 |
-| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T15 |
+| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T16, top bench workload |
+| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T16 |
+| Partition utilization | 57% | 57.8% | T16 floorplan check |
+| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T16 |
+| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T16 |
+| Partition setup and hold, SS and FF | met | setup +9.1 ps, hold +3.2 ps (FF) | T16 |
+| Top setup, func | met | +15.1 ps at SS | T16 |
+| Top hold, func | met | +18.8 ps SS, +11.8 ps TT, +6.5 ps FF | T16 |
+| Top hold, shift | met | +18.8 ps SS, +11.8 ps TT, +4.2 ps FF | T16 |
+| clk_core insertion, skew | 350 ps, 80 ps | 404.0 ps, 74.0 ps (SS); best insertion 369.1 ps | T16, check_targets; best T13e |
+| clk_rx insertion, skew | 595 ps, 100 ps | 291 to 317 ps, 29 to 35 ps (SS) | T16, check_targets |
+| Scheduled offsets | at most 120 ps, listed | 1 of 26 pins outside the schedule's tolerance (u_state0, 8.5 ps beyond it); all within 120 ps | T16, check_targets |
+| Clock slew | 60 ps | 49.3 ps at TT, worst clock pin (sign-off's clocks check passes) | T16 |
+| Hold buffers | 8% partition, 10% top | 0.5%, 7.4% of cell area | T16 |
+| SLVT share | at most 28% | 10.7%, 5.6% of cells | T16 |
+| Plain channels | at most 10 um | 7.0 um | T16 floorplan check |
+| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top | T16 |
+| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T16 |
 
 ## Verification
 
 | Check | Result | Run |
 |---|---|---|
-| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T15 |
-| nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T15 |
-| gate-level simulation | both levels, synthesized and final netlists: pass | T15 |
-| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T15 |
-| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | T15 |
+| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T16 |
+| nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T16 |
+| gate-level simulation | both levels, synthesized and final netlists: pass | T16 |
+| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T16 |
+| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | T16 |
 | model check | MODEL PASS, with the large-tone acquisition case | make check on revision 4ac0a53 |
-| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T15 |
-| four-state reset simulation | both levels: no control output unknown after reset | T15 |
-| flat timing | shift hold passes (+18.2 ps SS, +2.9 ps FF), functional hold passes (+3.2 ps FF); functional setup -0.6 ps at SS on the cfg_in_data[13] port path; T15e passes every run (setup +9.1 ps SS, hold +3.2 ps FF, shift hold +2.8 ps FF) | T15; T15e |
+| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T16 |
+| four-state reset simulation | both levels: no control output unknown after reset | T16 |
+| flat timing | passes every run: functional setup +9.1 ps at SS, hold +3.2 ps at FF in both modes | T16 |
 
 ## Repository
 
@@ -142,23 +133,19 @@ The open items stand in signoff/pending, each with its figure and cause.
 In short:
 
 - The final confirmation, one make signoff from a clean checkout that ends
-  in SIGNOFF PASS at both levels, has not been reached. T15 is a clean run
-  of revision 38a8a02; its top fails sign-off on one setup path (-0.3 ps)
-  and on one clock leaf's slew, and the revision that fixes the setup
-  reading (d2908b6) has run only as an eco stage on T15's routed top (T15e).
-- Clock slew: one clk_core leaf, clkbuf_leaf_114, spans 35 um against the
-  tree's 24 um cluster diameter, and its 11 farthest pins reach 64.3 ps at
-  TT against 60 in T15 (50.5 ps in T14 on the same tree, whose route of
-  that net had 11.0 fF of wire against 19.5 fF). A split of the wide
-  leaves, tried at the clock tree stage, made the tree 25 ps later and
-  24 ps wider, so it was not kept; no fix is in a run.
-- clk_core insertion and skew: 403.5 ps and 90.7 ps at SS in T15 against
-  350 and 80. The tree stage read 383.4 and 56.2 ps, and routing added the
-  rest, with the latest sinks in u_cfg_engine. T13e's earlier tree gave
-  369.1 and 47.2 ps. Insertion has three trunk designs behind it; the skew
-  has no fix in a run yet.
-- Three of 26 SRAM clock pins lie outside their scheduled offsets in T15,
-  none more than 12.6 ps beyond the tolerance and all within the 120 ps
+  in SIGNOFF PASS at both levels, has not been reached. T16 is a clean
+  run of revision 816aa6b whose stages ran under make signoff; its
+  sign-off runs and own checks were started by hand with make signoff's
+  commands, side by side, and make signoff itself was stopped before its
+  end (record "Runs T7 to T16: closure of the top's misses", section 26). The partition ends in SIGNOFF PASS
+  and the top in SIGNOFF OPEN, open only on the mutants' tool row; the own
+  targets check fails on clk_core insertion and one offset, below.
+- clk_core insertion: 404.0 ps at SS in T16 against 350, after three
+  trunk designs (best 369.1 ps, T13e, on an earlier tree). The tree stage
+  reads the present tree at 383.4 ps and routing adds some 20 ps; the
+  eco stage's skew balance leaves the latest register where it is.
+- One of 26 SRAM clock pins lies outside its scheduled offset in T16:
+  u_state0's clock at +13.5 ps against +5 ps at most, within the 120 ps
   limit, after three designs of the offset taps.
 - Mutants: the top bench catches 25 of 30 (bar 26). Sign-off does not try
   the survivors for equivalence on a design of this size, also with
