@@ -170,19 +170,19 @@ caf8f62.
 |       |                                              |          | multiplexers that replaced the clock |                          |                                  |
 |       |                                              |          | gates.                               |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C2    | make signoff has never run end to end from a | medium   | Run make signoff from a clean        | make signoff             | fixed: run T9 was the first such |
-|       | clean checkout. Runs P9 and T6f were built   |          | checkout.                            |                          | run (revision f9e184a). The      |
-|       | stage by stage, and a view that an earlier   |          |                                      |                          | README now gives the figures of  |
-|       | stage left behind can go unnoticed. The top  |          |                                      |                          | T16, a clean checkout of         |
-|       | was placed on a partition view whose LEF     |          |                                      |                          | revision 816aa6b with an empty   |
-|       | changed afterwards (signoff/pending,         |          |                                      |                          | build folder; its stages ran     |
-|       | nbic_top:macros).                            |          |                                      |                          | under make signoff, and its      |
-|       |                                              |          |                                      |                          | sign-off runs and own checks     |
-|       |                                              |          |                                      |                          | were started by hand with the    |
-|       |                                              |          |                                      |                          | same commands, side by side. The |
-|       |                                              |          |                                      |                          | partition ends in SIGNOFF PASS;  |
-|       |                                              |          |                                      |                          | the top's open items are in      |
-|       |                                              |          |                                      |                          | signoff/pending                  |
+| C2    | make signoff has never run end to end from a | medium   | Run make signoff from a clean        | make signoff             | fixed: run T17 is make signoff   |
+|       | clean checkout. Runs P9 and T6f were built   |          | checkout.                            |                          | from a clean checkout of         |
+|       | stage by stage, and a view that an earlier   |          |                                      |                          | revision e670f2e with an empty   |
+|       | stage left behind can go unnoticed. The top  |          |                                      |                          | build folder, run to its end     |
+|       | was placed on a partition view whose LEF     |          |                                      |                          | without a break (5 h 7 min); the |
+|       | changed afterwards (signoff/pending,         |          |                                      |                          | README gives its figures. The    |
+|       | nbic_top:macros).                            |          |                                      |                          | partition ends in SIGNOFF PASS,  |
+|       |                                              |          |                                      |                          | the top in SIGNOFF OPEN (only    |
+|       |                                              |          |                                      |                          | the mutants' tool row), and make |
+|       |                                              |          |                                      |                          | signoff exits with status 2      |
+|       |                                              |          |                                      |                          | since the targets check fails on |
+|       |                                              |          |                                      |                          | the two items in signoff/pending |
+|       |                                              |          |                                      |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
 | C3    | The statuses of this table were out of date. | low      | Every row checked against the        | this table               | fixed by this update             |
 |       | R3's four-state simulation was listed as not |          | repository and against runs P9 and   |                          |                                  |

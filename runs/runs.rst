@@ -52,6 +52,8 @@ T16v   nbic_top   sign-off            +15.1         0           +4.0     0      
 P11    nbic_port  sign-off            +9.1          0           +3.2     0         0      3,609        clean run 816aa6b; PASS
 T16    nbic_top   sign-off            +15.1         0           +4.2     0         0      6,972        clean run 816aa6b; OPEN
 T17x   nbic_top   clock tree          +1.0          0           +13.0    n/a       n/a    n/a          tree trials on T16's place
+P12    nbic_port  sign-off            +9.1          0           +3.2     0         0      3,609        clean run e670f2e; PASS
+T17    nbic_top   sign-off            +15.1         0           +4.2     0         0      6,972        clean run e670f2e; OPEN
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
@@ -61,10 +63,10 @@ on the flow's placement estimate, except T6f, which went on to GDS. The
 records are in this folder, one per decision: slots.rst (P1, P2),
 partition_timing.rst (P2 to P6), top_timing.rst (T1 to T5), top_clock.rst
 (T6a to T6f), partition_signoff.rst (P7 to P9) and top_closure.rst (T7 to
-T17x, P11v). T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
-identical to P9, and T14 and T15 identical to P10. T13's figures are the flow's own at its eco stage, with
+T17, P11v, P12). T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
+identical to P9, and T14 and T15 identical to P10; P11 and P12 are identical to P11v. T13's figures are the flow's own at its eco stage, with
 hold at FF in functional mode, T13e's hold is shift output hold at FF,
-and T14's, T15's, T15e's, T16v's and T16's hold is shift hold at FF. The hold figures of T8 to T11e are the worst over both
+and T14's, T15's, T15e's, T16v's, T16's and T17's hold is shift hold at FF; T17x's figures are the tree stage's for its BUFx16f tree with the SLVT mux. The hold figures of T8 to T11e are the worst over both
 modes (shift output hold at FF for T8 to T9e, shift input hold at SS for
 T11), and the DRC count of T9 is that of the deck's sampled windows. T10's
 hold figure is the flow's at global route.
