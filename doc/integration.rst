@@ -9,32 +9,30 @@ greylock-nbic sits between the eight equalizers and the FEC decoders of the
 PHY. It takes five 10-bit soft symbols per clk_rxN cycle from each equalizer
 and returns them to the FEC decoder three cycles later with the tracked tones
 removed. Each port tracks one tone in this revision (PORT_INFO bits 3:0 give
-the count). A sweep of all eight ports takes 1,310,945 clk_core cycles
-(1.234 ms) at the default settings, as the top testbench measured it in the
-sign-off of run T11. The block is configured in band over two 32-bit
-valid/ready streams on clk_core. The ports and registers are specified in
-the greylock-nbic Interface Specification.
+the count). A sweep of all eight ports takes 1.234 ms at the default
+settings, and its measured length is given in section 1.2. The block is
+configured in band over two 32-bit valid/ready streams on clk_core. The
+ports and registers are specified in the greylock-nbic Interface
+Specification.
 
 The block is built at two levels. The port partition ``nbic_port`` is
-hardened once and placed eight times in the top ``nbic_top``. Both levels
-were built in run T11, a make signoff from a clean checkout of revision
-5ed048e. The partition came out identical to its earlier runs P9 and T9 and
-is signed off. The top is routed to GDS but not signed off. Every figure below
-names the run that produced it. Figures that rest on the typical-only views
-of the SRAM macros are marked as estimates.
+hardened once and placed eight times in the top ``nbic_top``.
+
+.. include:: release_tables.rst
+   :start-after: .. section run begin
+   :end-before: .. section run end
+
+They are written by tools/release_tables.py (make release-tables), and each
+names its run. A figure outside them names the run that produced it.
+Figures that rest on the typical-only views of the SRAM macros are
+estimates.
 
 1.1 Size
 --------
 
-The cell counts of both levels are listed below.
-
-=================  ================  =============  ========
-Level              Cells, synthesis  Cells, placed  Run
-=================  ================  =============  ========
-nbic_port (each)   25,295            28,509         T11
-nbic_top           41,108            50,126         T11
-all levels         243,468           278,198        T11
-=================  ================  =============  ========
+.. include:: release_tables.rst
+   :start-after: .. section cells begin
+   :end-before: .. section cells end
 
 The plan allowed about 18,000 cells for the top logic (greylock-nbic
 Specification, section 11), and the top holds more than twice that. The two
@@ -43,8 +41,8 @@ built as pipelined Booth rows since run T2. The top also holds the symbol
 I/O registers at its pins (greylock-nbic Design Review, R11), the eight port
 access agents, the two picker front ends, the picker back end and the
 common CORDIC. Since run T6b the top infers no clock gates on clk_core, and
-every register enable became a multiplexer ahead of its flop. This alone
-grew the top from 33,373 to 41,133 cells at synthesis.
+every register enable became a multiplexer ahead of its flop. In run T6b
+this alone grew the top from 33,373 to 41,133 cells at synthesis.
 
 The top's cells by module are listed below. They come from a synthesis of
 the RTL of run T6f with the flow's own script and settings, but with the
@@ -72,18 +70,50 @@ core reset synchronizer                      1          8       2
 total                                                   42,257  6,583
 ===========================================  =========  ======  ======
 
+1.2 Sign-off
+------------
+
+Each level is judged by its whole sign-off run and by the project's own
+checks, which make signoff runs after it.
+
+.. include:: release_tables.rst
+   :start-after: .. section verdict begin
+   :end-before: .. section verdict end
+
+make targets holds the finished levels to the cell, clock and offset targets
+that sign-off leaves to the project. Its clock rows are given in section 4.2
+and its offset rows in section 4.4.
+
+.. include:: release_tables.rst
+   :start-after: .. section targets begin
+   :end-before: .. section targets end
+
+.. include:: release_tables.rst
+   :start-after: .. section cell_targets begin
+   :end-before: .. section cell_targets end
+
+The top testbench measures a default sweep at the configuration pins and
+checks it against the block's own count in SWEEP_CYCLES.
+
+.. include:: release_tables.rst
+   :start-after: .. section sweep begin
+   :end-before: .. section sweep end
+
 2 Outline and pins
 ==================
 
 2.1 Outline and keep-out
 ------------------------
 
-The die is 447.606 x 279.720 um with a core margin of 1.08 um (run T11). The
-eight partitions, 47.952 x 139.860 um each (run T11), stand in a row at
-y = 8.1 um on a pitch of 54.96 um, with 7.0 um channels and 7.5 um end
-strips. The plan gave about 384 x 240 um (greylock-nbic Specification,
-section 9). The die is wider because each partition came out 47.952 um
-wide instead of 40 um, and its height follows from the 1.6:1 outline.
+.. include:: release_tables.rst
+   :start-after: .. section outline begin
+   :end-before: .. section outline end
+
+In run T11 the eight partitions stood in a row at y = 8.1 um on a pitch of
+54.96 um, with 7.0 um channels and 7.5 um end strips. The plan gave about
+384 x 240 um (greylock-nbic Specification, section 9). The die is wider
+because each partition came out wider than the 40 um planned, and its
+height follows from the 1.6:1 outline.
 
 The core PLL is placed in a keep-out of 0.4 of the die width by 0.25 of its
 height, a tenth of the die area, at the middle of the north edge. The
@@ -220,23 +250,16 @@ keep-out, must repeat the analysis with its own feed points.
 3.3 Power
 ---------
 
-Sign-off measures power at the typical corner on the workload test of the
-top testbench, with every clock at its functional period. Each SRAM macro
-counts with its Liberty power on that workload plus the fixed estimate of
-signoff/nbic_top.power.toml. Each partition counts with the power of its own
-sign-off run. The results are listed below. The SRAM figures, and with them
-the totals, are estimates, because the SRAM views are typical only.
+Sign-off measures the power of each level at the typical corner on a
+workload test of the level's testbench, with every clock at its functional
+period. Each SRAM macro counts with its Liberty power on that workload plus
+the fixed estimate of signoff/nbic_top.power.toml. The SRAM figures, and
+with them the top's total, are estimates, because the SRAM views are typical
+only.
 
-==================  =====  ==============  ========  ========  ========  =====
-Instance            Count  Liberty (mW)    Fixed     Each      Total     Run
-==================  =====  ==============  ========  ========  ========  =====
-fakeregfile_128x64  8      5.85            2.2       8.05      64.4      T11
-fakeram_256x64      2      3.01            3.0       6.01      12.0      T11
-fakeram7_256x32     8      2.99            1.8       4.79      38.3      T11
-nbic_port           8                                17.03     136.2     T11
-top cells                                                      21.9      T11
-block                                                          272.8     T11
-==================  =====  ==============  ========  ========  ========  =====
+.. include:: release_tables.rst
+   :start-after: .. section power begin
+   :end-before: .. section power end
 
 3.4 IR drop
 -----------
@@ -245,23 +268,16 @@ The static IR drop of a cell in a partition is the drop of the top at the
 partition's M6 pins plus the drop inside the partition, so the limit of 3%
 per rail is split between the levels. The partition is held to 1% and the
 top to 2% (signoff/nbic_port.limits.toml and signoff/nbic_top.limits.toml).
-The measured drops are listed below, as percentages of the 0.7 V typical
-supply at which sign-off solves the grid. They rest on the power of section
-3.3 and are estimates.
+Sign-off solves the grid at the 0.7 V typical supply. The drops rest on the
+power of section 3.3 and are estimates.
 
-=========  ======  ================  ================  =====
-Level      Limit   VDD               VSS               Run
-=========  ======  ================  ================  =====
-nbic_port  1%      0.26% (1.79 mV)   0.27% (1.89 mV)   T11
-nbic_top   2%      1.37% (9.61 mV)   1.31% (9.18 mV)   T11
-sum        3%      1.63%             1.58%
-=========  ======  ================  ================  =====
+.. include:: release_tables.rst
+   :start-after: .. section ir begin
+   :end-before: .. section ir end
 
-Both levels meet their shares. The worst point of the top on both rails is
-at capture buffer 7 near the east edge. The top meets its share with its M7
-to M9 straps at a pitch of 5.4 um and its M5 straps at 2.7 um (section
-3.1), because the narrow memories take their supply from the few M5 straps
-that cross them.
+The top's grid has its M7 to M9 straps at a pitch of 5.4 um and its M5
+straps at 2.7 um (section 3.1), because the narrow memories take their
+supply from the few M5 straps that cross them.
 
 4 Clocks
 ========
@@ -282,49 +298,44 @@ scan_clk    100 MHz     none        test controller             west, y = 219.70
 ==========  ==========  ==========  ==========================  ============================
 
 The block is timed with a period of 0.941 ns on clk_core, 0.9409 ns on
-clk_rxN (the fast end of the tolerance) and 10 ns on scan_clk. The clk_rxN
-pins lie at x = 36.204, 91.164, 146.076, 201.084, 255.996, 310.956, 365.916
-and 420.828 um.
+clk_rxN (the fast end of the tolerance) and 10 ns on scan_clk. In run T11
+the clk_rxN pins lay at x = 36.204, 91.164, 146.076, 201.084, 255.996,
+310.956, 365.916 and 420.828 um.
 
 4.2 Clock trees
 ---------------
 
 Each clock mux is fixed beside its pin with a repeater, and the trees are
-built as the greylock-nbic Specification, section 9, describes. The trees
-measured on the routed top of run T11 with extracted parasitics are listed
-below. Insertion is the latest arrival at any sink from the clock pin. For
-clk_rxN it includes the partition's own tree, taken from its timing views.
-Skew is the spread of the arrivals over the sinks, without the SRAM clock
-pins, which run at scheduled offsets (section 4.4).
+built as the greylock-nbic Specification, section 9, describes. make targets
+measures them on the finished levels with extracted parasitics. Insertion is
+the latest arrival at any sink from the clock pin. For clk_rxN it includes
+the partition's own tree, taken from its timing views. Skew is the spread of
+the arrivals over the sinks, without the SRAM clock pins, which run at
+scheduled offsets (section 4.4). The limits are the specification's, and
+the partition's own tree is reported without a limit.
 
-==========  =====  ================  ==========  ================  ==========
-Clock       Sinks  Insertion SS      Skew SS     Insertion FF      Skew FF
-==========  =====  ================  ==========  ================  ==========
-clk_core    5827   369.7 ps          52.3 ps     263.9 ps          46.3 ps
-clk_rx0     102    291.5 ps          29.3 ps     186.8 ps          24.1 ps
-clk_rx1     102    291.4 ps          29.3 ps     194.0 ps          31.5 ps
-clk_rx2     102    293.9 ps          31.6 ps     213.3 ps          50.5 ps
-clk_rx3     102    321.2 ps          29.3 ps     232.3 ps          53.5 ps
-clk_rx4     102    292.8 ps          29.3 ps     202.0 ps          38.8 ps
-clk_rx5     102    293.0 ps          29.3 ps     192.3 ps          28.9 ps
-clk_rx6     102    292.8 ps          29.3 ps     185.8 ps          22.5 ps
-clk_rx7     102    291.4 ps          29.3 ps     189.5 ps          27.0 ps
-==========  =====  ================  ==========  ================  ==========
+.. include:: release_tables.rst
+   :start-after: .. section clocks begin
+   :end-before: .. section clocks end
 
-The limits at the slow corner are 350 ps insertion and 80 ps skew on
-clk_core, and 595 ps and 100 ps on each clk_rxN. clk_core misses its
-insertion limit by 20 ps. Of its 370 ps, the pin to the trunk's tap takes
-117 ps around the keep-out (run T11). A register that the tree builder joins
-to an upper tree level gets a leaf buffer of its own, and the worst clock
-slew is 51.9 ps at the typical corner against a limit of 60 ps (run T11).
-The partition's own tree has an insertion of 212.1 ps and a skew of 21.2 ps
-at the slow corner (run T11).
+In run T11 the clk_core path from the pin to the trunk's tap took 117 ps of
+the insertion, around the keep-out. A register that the tree builder joins
+to an upper tree level gets a leaf buffer of its own. Sign-off holds the
+slew at every clock pin to its limit.
+
+.. include:: release_tables.rst
+   :start-after: .. section slew begin
+   :end-before: .. section slew end
 
 scan_clk runs from a gate beside its pin to the nine clock muxes as a star
 of repeaters. Delay buffers at each mux bring the registers of every domain
-to one mean arrival at the slow corner. In shift mode that mean arrival is
-905 ps at the slow corner and 649 ps at the fast corner, and every port
-register takes the shift clock within 36 ps and 76 ps of it (run T11).
+to one mean arrival at the slow corner. Sign-off measures the arrival of
+every clock at the port registers of each level, in shift mode for scan_clk.
+The port budgets of section 6.1 are counted from these mean arrivals.
+
+.. include:: release_tables.rst
+   :start-after: .. section port_clocks begin
+   :end-before: .. section port_clocks end
 
 4.3 Clock muxes and test_mode
 -----------------------------
@@ -344,21 +355,24 @@ be reset after a change of mode.
 
 Every SRAM clock pin is clocked ahead of the registers that drive its
 inputs, so that the tree and not hold buffers meets the 50 ps input hold of
-the macro. The schedule (flow/offsets.tcl) sets the clock pins of the state
-and bin power macros to -20 ps, the read clocks of the capture buffers to
--35 ps and their write clocks to -50 ps from the mean arrival at the
-registers of their clock at the slow corner, with a tolerance of 25 ps and
-a limit of 120 ps. The scheduled and measured offset of each pin is given
-in the offsets table of the hand-off views
-(section 9).
+the macro. The schedule (flow/offsets.tcl) gives each entry an offset from
+the mean arrival at the registers of its clock at the slow corner, with a
+tolerance of 25 ps and a limit of 120 ps. The offset buffers are corrected
+on the finished tree, and make targets checks the entries against the limit.
 
-The offset buffers are corrected on the finished tree. In run T11, 22 of
-the 26 pins met their schedule and 4 did not, all within the 120 ps limit.
-The clock pin of u_power0 came 31.1 ps after the clk_core mean at the slow
-corner instead of 20 ps ahead, and the read clock of capture buffer 1 came
-at +7.5 ps instead of -35 ps. The write clocks of capture buffers 2 and 3
-came at -78.0 and -113.1 ps instead of -50 ps, early as in run T9 (the open
-items listed in the README).
+.. include:: release_tables.rst
+   :start-after: .. section schedule begin
+   :end-before: .. section schedule end
+
+make targets then measures every pin against the window of its entry, the
+scheduled offset plus or minus the tolerance.
+
+.. include:: release_tables.rst
+   :start-after: .. section offsets begin
+   :end-before: .. section offsets end
+
+The hand-off check of section 9.2 holds the same offsets to the limit of
+120 ps and gives the slack of the paths that each pin captures.
 
 5 Resets
 ========
@@ -464,17 +478,25 @@ cfg_out_*, cfg_in_ready  clk_core   output delay 500 ps
 scan ports               scan_clk   4.0 ns each way
 =======================  =========  =======================================
 
-In the sign-off of run T11, every output met its budget at the slow corner
-with at least 37 ps to spare (cfg_out_data[20]). The configuration engine
-registers each word at the pins and handles it a cycle later, so the
-configuration inputs meet setup at the slow corner with at least 40 ps to
-spare (cfg_out_ready). Every input meets hold in func mode at every corner.
-Inside the block, func setup and hold are met at every corner. The smallest
-margins are 5.8 ps of setup at the slow corner and 3.5 ps of hold at the
-fast corner, the latter into the chip enable of bin power macro 4 and
-therefore an estimate. cfg_in_ready and cfg_out_valid are gated by the raw
-rst_core_n after their registers. This path is asynchronous and is bounded
-to one clk_core period.
+Sign-off times both levels at the three corners in both modes, with the
+budgets above at the ports. The output setup and output hold rows are the
+paths to the output pins, and the paths from the input pins are among the
+setup and hold rows. Paths into the SRAM macros rest on their typical-only
+views and are estimates.
+
+.. include:: release_tables.rst
+   :start-after: .. section timing begin
+   :end-before: .. section timing end
+
+.. include:: release_tables.rst
+   :start-after: .. section paths begin
+   :end-before: .. section paths end
+
+The configuration engine registers each word at the pins and handles it a
+cycle later, so a configuration input has only the handshake gate and the
+register setup ahead of it. cfg_in_ready and cfg_out_valid are gated by the
+raw rst_core_n after their registers. This path is asynchronous and is
+bounded to one clk_core period.
 
 6.2 Configuration master
 ------------------------
@@ -527,15 +549,10 @@ synchronizer have no scan twin and are on no chain.
 The chains shift at scan_clk, 100 MHz, with 4.0 ns of each period left
 outside the block on every scan port. The route stage first repairs hold
 in a session of its own with the shift constraints, which took 3,079 hold
-buffers in run T11. In that run, output hold in shift mode is met at every
-corner, but shift is not yet clean at the top. At the slow corner, 11
-endpoints miss hold in shift mode by up to 20.0 ps, all on paths from input
-pins. Ten of them are the rst_rx_n and scan_in pins of partitions 0, 1 and
-6, and one is the eq6_sym[0] input register. At the fast corner, one
-endpoint misses by 15.5 ps (scan_core_in[1] to the scan input of
-g_port[1].u_agent.rdata[13]). These paths are timed against a shift clock
-that reaches the registers about 0.91 ns after its pin at the slow corner
-(section 4.2, the open items listed in the README).
+buffers in run T11. The slack of every shift check is given in section 6.1.
+Paths from the input pins are timed against a shift clock that reaches the
+registers long after its pin, at the mean arrival of scan_clk given in
+section 4.2.
 
 The block has no lock-up latches. None is needed, because no chain leaves
 its domain. The stitcher traces the clock of each scan flop back through
@@ -695,25 +712,20 @@ nbic_port  eq_sym[0], eq_sym[24], eq_sym[49],           fec_sym[0], fec_sym[24],
 A difference of more than 5 ps fails. Setup and hold agree exactly, because
 they come out of the same search. Clock to output differs by the pin net's
 own load, which the model's table replaces by the port load (about 1.6 ps
-per fF). Adjacent corners lie at least 57 ps apart on every clock-to-output
-arc, so a model of the wrong corner fails. Setup alone cannot show a wrong
-corner, since its data delay and clock latency scale together, and neither
-can hold alone, since the top's hold arc of eq7_sym[49] (falling) differs
-by only 0.6 ps between SS and TT. The largest difference of each model in
-the hand-off of run T11 is listed below. Every one of the 24 arcs of each
-model passed.
-
-=========  =======  =======  =======
-Level      SS       TT       FF
-=========  =======  =======  =======
-nbic_top   0.65 ps  0.64 ps  0.66 ps
-nbic_port  0.48 ps  0.48 ps  0.50 ps
-=========  =======  =======  =======
+per fF). Adjacent corners lay at least 57 ps apart on every clock-to-output
+arc in run T11, so a model of the wrong corner fails. Setup alone cannot
+show a wrong corner, since its data delay and clock latency scale together,
+and neither can hold alone, since the top's hold arc of eq7_sym[49]
+(falling) differed by only 0.6 ps between SS and TT in that run.
 
 make handoff-bad gives the check two bad inputs and passes only if both
-fail. In run T11 the top's FF model compared with its SS timing fails on
-22 of its 24 arcs, by up to 221.3 ps. The partition's SS model cut short at
-its first output pin fails as unreadable.
+fail. The case wrong_corner compares the top's FF model with its SS timing.
+The case cut_short reads the partition's SS model cut short at its first
+output pin, which fails as unreadable.
+
+.. include:: release_tables.rst
+   :start-after: .. section models begin
+   :end-before: .. section models end
 
 9.2 Offset schedule
 -------------------
@@ -723,22 +735,11 @@ build/handoff/offsets.rpt lists every SRAM clock pin of the offset schedule
 of the paths into the inputs that it captures, setup at SS and hold at FF.
 An offset is the pin's clock arrival less the mean arrival at the registers
 of its clock, as make targets measures it. An offset beyond 120 ps either
-way, at either corner, fails. The figures of the hand-off of run T11
-are listed below by schedule entry, in ps, with the worst slack of each
-entry's pins.
+way, at either corner, fails.
 
-======================  ====  ===============  ==============  ========  =======
-Clock pins              Pins  SS offset        FF offset       Setup SS  Hold FF
-======================  ====  ===============  ==============  ========  =======
-u_state*.u_macro/clk    2     -20.5 to -11.7   -10.8 to -7.6   533.1     4.1
-u_power*.u_macro/clk    8     -20.1 to 31.1    -12.7 to 27.9   467.9     3.5
-u_capbuf*.u_macro/rclk  8     -41.8 to 7.5     -30.4 to 12.1   437.3     8.0
-u_capbuf*.u_macro/wclk  8     -113.1 to -46.2  -67.9 to -24.3  514.1     27.6
-======================  ====  ===============  ==============  ========  =======
+.. include:: release_tables.rst
+   :start-after: .. section handoff_offsets begin
+   :end-before: .. section handoff_offsets end
 
-In run T11 every offset lies within the limit, the largest being the write
-clock of capture buffer 3 at -113.1 ps at the slow corner, so the check and
-make handoff pass. The hold of 3.5 ps at FF into bin power macro 4 is the
-worst hold into any SRAM input. Each offset is also held to its scheduled
-value (section 4.4) within 25 ps by make targets, which 4 of the 26 pins
-miss in run T11.
+Each offset is also held to the window of its schedule entry by make
+targets (section 4.4).

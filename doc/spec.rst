@@ -34,11 +34,10 @@ tone slots per port              1 (SLOTS)
 symbol latency                   3 clk_rx cycles
 functional clocks                1.0625 GHz (period 0.941 ns)
 sweep of all ports               1.234 ms at defaults (section 11)
-partition cells                  25,295 at synthesis, 28,509 placed (run T9)
-top cells                        41,017 at synthesis, 48,269 placed (run T9)
-cells in all                     about 243,400 at synthesis, 276,300 placed (run T9)
 SRAM macros                      18
 ===============================  ======================================================
+
+The cell counts and outlines of the built levels are given in section 11.
 
 Every 50-bit symbol bus holds symbol k (k = 0 first in time) in bits
 10k+9:10k. All arithmetic is two's complement. In the equations below
@@ -842,19 +841,26 @@ leaves about 32,300 um2 for the 18 macros (6,460 um2) and the top logic
 Trial synthesis in ASAP7 (the flow's synthesis with the slow-corner libraries)
 gave the partition sizes listed below, against the planned 24,000 cells.
 
-=====  ===================
-Slots  Cells per partition
-=====  ===================
-2      47,689
-1      30,422
-=====  ===================
+=====  ===================  ===
+Slots  Cells per partition  Run
+=====  ===================  ===
+2      47,689               P1
+1      30,422               P2
+=====  ===================  ===
 
-The package therefore sets one slot per port. With Yosys's Booth multipliers
-and the re-pipelined slot, the partition came to 25,295 cells at synthesis
-(run T9) and is placed at 57.8% utilization in 47.952 x 139.860 um. The top
-came to 41,017 cells at synthesis (run T9), more than twice the 18,000
-planned above. Its cells are listed by module in the greylock-nbic
-Integration Notes, section 1.1.
+The package therefore sets one slot per port. Yosys's Booth multipliers and
+the re-pipelined slot then brought the partition near its plan. The top
+holds more than twice the 18,000 cells planned above, and its cells are
+listed by module in the greylock-nbic Integration Notes, section 1.1. The
+built levels are listed below.
+
+.. include:: release_tables.rst
+   :start-after: .. section cells begin
+   :end-before: .. section cells end
+
+.. include:: release_tables.rst
+   :start-after: .. section outline begin
+   :end-before: .. section outline end
 
 A sweep at the default settings (N = 640, B = 256) is four passes of
 N x 2B cycles, 4 x 640 x 512 = 1,310,720 cycles, which is 1.234 ms at
@@ -867,21 +873,13 @@ pipeline. The picker back end handles at most 2 x SLOTS candidates per pass,
 with a few port accesses each. This takes far less than a pass of 327,680
 cycles, so waiting for the back end to copy the lists never holds a pass back.
 
-One default sweep was measured with the top testbench (test workload) on the
-RTL of this revision. The results are listed below.
+.. include:: release_tables.rst
+   :start-after: .. section sweep begin
+   :end-before: .. section sweep end
 
-==========================  ===============
-Item                        clk_core cycles
-==========================  ===============
-four passes                 1,310,720
-SWEEP_CYCLES                1,310,935
-testbench measurement       1,310,939
-goal                        1,323,000
-==========================  ===============
-
-The overhead is 215 cycles by SWEEP_CYCLES. The testbench measures the sweep
-at the configuration pins, prints it as ``FIGURE sweep_cycles N`` and checks
-that it agrees with SWEEP_CYCLES.
+The overhead is SWEEP_CYCLES less the 1,310,720 cycles of the four passes.
+The testbench measures the sweep at the configuration pins, prints it as
+``FIGURE sweep_cycles N`` and checks that it agrees with SWEEP_CYCLES.
 
 The static IR-drop limit of 3% per rail is split as 1% inside the partition
 (6.3 mV at 0.63 V) and 2% at the top (12.6 mV), because the drops of the two
