@@ -230,14 +230,15 @@ proc clock_mux_at_pin {port master_name} {
     }
 }
 
-# Repeaters from the mux to the centroid of the clock's loads, the first at
-# the mux. Returns the net that the tree builder starts from.
-proc clock_trunk {net count master_name prefix} {
+# Repeaters from the mux toward the centroid of the clock's loads, the
+# first at the mux and the last at the given share of the way. Returns the
+# net that the tree builder starts from.
+proc clock_trunk {net count master_name prefix {reach 1.0}} {
     set driver [[net_driver $net] getInst]
     lassign [$driver getLocation] x0 y0
     lassign [load_centroid $net] x1 y1
     for {set stage 0} {$stage < $count} {incr stage} {
-        set share [expr {$count > 1 ? double($stage) / ($count - 1) : 0.0}]
+        set share [expr {$count > 1 ? $reach * double($stage) / ($count - 1) : 0.0}]
         set x [expr {int($x0 + ($x1 - $x0) * $share)}]
         set y [expr {int($y0 + ($y1 - $y0) * $share)}]
         insert_clock_buffer $net $master_name ${prefix}_$stage [list $x $y]
@@ -628,7 +629,10 @@ proc partition_below {iterm} {
             return $inst
         }
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        lappend pending {*}[net_loads [[$inst findITerm Y] getNet]]
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+            lappend pending {*}[net_loads $out]
+        }
     }
     return ""
 }
@@ -1068,4 +1072,161 @@ proc leaf_splits {clock slew_limit} {
         lappend splits [list $name [lindex $best 1] [lindex $best 2] [lindex $best 3]]
     }
     return $splits
+}
+
+# ----------------------------------------------------------------------------
+# Leaf splits
+# ----------------------------------------------------------------------------
+# The listed registers of a leaf go to a new leaf buffer of the same cell,
+# or of the given flavour, at their centre, driven from the leaf's own input
+# net, so that they stay at the depth of the other leaves. Returns the new
+# buffer and the nets to route again.
+proc split_leaf {leaf_name x y pins name {flavour ""}} {
+    set block  [ord::get_db_block]
+    set leaf   [$block findInst $leaf_name]
+    if {$leaf eq "NULL"} {
+        error "no leaf $leaf_name"
+    }
+    set in_net  [[$leaf findITerm A] getNet]
+    set out_net [[$leaf findITerm Y] getNet]
+    set master  [$leaf getMaster]
+    if {$flavour ne ""} {
+        regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] _ASAP7_75t_$flavour twin
+        set master [[ord::get_db] findMaster $twin]
+        if {$master eq "NULL"} {
+            error "no cell $twin"
+        }
+        $leaf swapMaster $master
+    }
+    set inst    [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${name}_out]
+    $new_net setSigType CLOCK
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $new_net
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set sink  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$sink eq "NULL"} {
+            error "no register for $pin"
+        }
+        set iterm [$sink findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $out_net} {
+            error "$pin is not on $leaf_name"
+        }
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "split: %d registers of %s go to %s" [llength $pins] $leaf_name $name]
+    return [list $inst [list $in_net $out_net $new_net]]
+}
+
+# ----------------------------------------------------------------------------
+# Offsets on the global routes
+# ----------------------------------------------------------------------------
+# The schedule of the hung offset buffers, read back from the database
+proc offsets_from_db {} {
+    global clock_offsets
+    set block [ord::get_db_block]
+    set ::offset_schedule [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_offset_[0-9]+$} [$inst getName]]} continue
+        set pin [iterm_name [lindex [net_loads [[$inst findITerm Y] getNet]] 0]]
+        set clock [clock_of_pin $pin]
+        foreach entry $clock_offsets {
+            lassign $entry pattern clock_pattern offset
+            if {[string match $pattern $pin] && [string match $clock_pattern $clock]} {
+                dict set ::offset_schedule [$inst getName] [list $clock $offset]
+            }
+        }
+        if {![dict exists $::offset_schedule [$inst getName]]} {
+            error "offsets: $pin of [$inst getName] is in no schedule"
+        }
+    }
+}
+
+proc register_means {corner} {
+    set means [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set times {}
+        dict for {pin by_corner} $pins {
+            lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+        }
+        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+proc offset_error {name means corner} {
+    set buffer [[ord::get_db_block] findInst $name]
+    lassign [dict get $::offset_schedule $name] clock_name offset_ps
+    set pin [lindex [net_loads [[$buffer findITerm Y] getNet]] 0]
+    return [expr {[clock_arrival_ps [iterm_name $pin] $corner] - [dict get $means $clock_name] - $offset_ps}]
+}
+
+proc reconnect_global {iterm net} {
+    global_route -start_incremental
+    $iterm disconnect
+    $iterm connect $net
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# Routing moves the offsets that the tree stage set on the placement
+# estimate (run T17x's tree: u_state0 at +25.9 ps on the extracted wires,
+# against -20 ps). Each offset buffer more than a limit off on the global
+# route estimate is tried on the tree nets within reach that the wire model
+# of correct_offsets ranks best, each rerouted and timed, and stays on the
+# one that brings its offset nearest to the schedule.
+proc route_offsets {corner reach_um limit_ps tries} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach_um]
+    estimate_parasitics -global_routing
+    set means [register_means $corner]
+    set taps [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match clock_trunk_* [$inst getName]]
+            && ![string match clock_branch_* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        set arrival [clock_arrival_ps [iterm_name $output] $corner]
+        if {$arrival eq ""} continue
+        dict lappend taps [clock_of_pin [iterm_name $output]] [list [$output getNet] {*}[$inst getLocation] $arrival]
+    }
+    dict for {name entry} $::offset_schedule {
+        set error [offset_error $name $means $corner]
+        if {abs($error) <= $limit_ps} continue
+        set buffer [$block findInst $name]
+        set input  [$buffer findITerm A]
+        set start  [$input getNet]
+        # A buffer behind delay buffers stays, since moving it would leave
+        # them without a load
+        if {[string match *_delay_*_out [$start getName]]} continue
+        set wanted [expr {[clock_arrival_ps [iterm_name $input] $corner] - $error}]
+        lassign [$buffer getLocation] x y
+        set ranked {}
+        foreach tap [dict get $taps [lindex $entry 0]] {
+            lassign $tap net tap_x tap_y arrival
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$distance > $reach || $net eq $start} continue
+            lappend ranked [list [expr {abs($arrival + 0.1 * [ord::dbu_to_microns $distance] - $wanted)}] $net]
+        }
+        set best $start
+        set best_error $error
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+            set net [lindex $candidate 1]
+            reconnect_global $input $net
+            set trial [offset_error $name $means $corner]
+            if {abs($trial) < abs($best_error)} {
+                set best $net
+                set best_error $trial
+            }
+        }
+        if {[$input getNet] ne $best} {
+            reconnect_global $input $best
+        }
+        puts [format "offsets: %-16s on %-44s %6.1f ps off, was %6.1f ps on %s" $name [$best getName] \
+            $best_error $error [$start getName]]
+    }
 }

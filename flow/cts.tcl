@@ -37,7 +37,15 @@ if {[info exists clock_trunks]} {
                 set stages $count
             }
         }
-        set tap_net [clock_trunk $mux_net $stages $clock_trunk_buffer clock_trunk_[get_name $clock]]
+        set reach 1.0
+        if {[info exists clock_trunk_reach]} {
+            dict for {pattern share} $clock_trunk_reach {
+                if {[string match $pattern [get_name $clock]]} {
+                    set reach $share
+                }
+            }
+        }
+        set tap_net [clock_trunk $mux_net $stages $clock_trunk_buffer clock_trunk_[get_name $clock] $reach]
         lappend tree_nets [$tap_net getName]
         dict set tree_clocks [$tap_net getName] [get_name $clock]
 

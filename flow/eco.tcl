@@ -100,7 +100,11 @@ proc part_arrival {iterm corner} {
         } elseif {[string match SDF* $master] || [string match DFF* $master]} {
             lappend times [clock_arrival_ps "[$inst getName]/CLK" $corner]
         } elseif {[string match BUF* $master]} {
-            lappend pending {*}[net_loads [[$inst findITerm Y] getNet]]
+            # The tree builder's dummy loads (clkload) drive nothing
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend pending {*}[net_loads $out]
+            }
         }
     }
     if {![llength $times]} {

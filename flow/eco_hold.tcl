@@ -34,6 +34,8 @@ set parasitics_before_sdc {
 }
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
+source $flow_dir/clock_tree.tcl
+
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -70,6 +72,9 @@ proc load_iterm {name} {
 # what changes between its start and its end.
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+if {[info exists clock_routing_alpha]} {
+    set_routing_alpha -clock_nets $clock_routing_alpha
+}
 global_route -start_incremental
 
 set split [dict create]
@@ -86,48 +91,21 @@ set leaf_file $build_dir/eco_leaf.txt
 if {![file exists $leaf_file]} {
     error "eco_hold: no $leaf_file"
 }
+set split_count 0
+foreach inst [$block getInsts] {
+    if {[string match clock_leaf_split_* [$inst getName]]} {
+        incr split_count
+    }
+}
 set in [open $leaf_file]
 while {[gets $in line] >= 0} {
     if {[string trim $line] eq ""} continue
-    lassign $line leaf_name x y pins
-    set leaf [$block findInst $leaf_name]
-    if {$leaf eq "NULL"} {
-        error "eco_hold: no leaf $leaf_name"
-    }
-    set in_net  [[$leaf findITerm A] getNet]
-    set out_net [[$leaf findITerm Y] getNet]
-    set name    clock_leaf_split_[llength $split_insts]
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$leaf getMaster] getName] _ASAP7_75t_R rvt_name
-    set rvt     [$db findMaster $rvt_name]
-    if {$rvt eq "NULL"} {
-        error "eco_hold: no cell $rvt_name"
-    }
-    $leaf swapMaster $rvt
-    set inst    [odb::dbInst_create $block $rvt $name]
-    set new_net [odb::dbNet_create $block ${name}_out]
-    $new_net setSigType CLOCK
-    [$inst findITerm A] connect $in_net
-    [$inst findITerm Y] connect $new_net
-    foreach pin $pins {
-        set slash [string last / $pin]
-        set sink  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$sink eq "NULL"} {
-            error "eco_hold: no register for $pin"
-        }
-        set iterm [$sink findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] ne $out_net} {
-            error "eco_hold: $pin is not on $leaf_name"
-        }
-        $iterm disconnect
-        $iterm connect $new_net
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    lassign [split_leaf {*}$line clock_leaf_split_$split_count R] inst nets
+    incr split_count
     lappend split_insts $inst
-    foreach net [list $in_net $out_net $new_net] {
+    foreach net $nets {
         dict set split [$net getName] $net
     }
-    puts [format "eco_hold: %d registers of %s go to %s" [llength $pins] $leaf_name $name]
 }
 close $in
 

@@ -19,6 +19,9 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+if {[info exists clock_routing_alpha]} {
+    set_routing_alpha -clock_nets $clock_routing_alpha
+}
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -39,7 +42,33 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct
 repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent $hold_buffer_pct
 puts "route: repair [expr {[clock seconds] - $start}] s"
 
+# ----------------------------------------------------------------------------
+# Clock offsets and leaves on the global routes
+# ----------------------------------------------------------------------------
+# Both are set here, ahead of the detailed route, since the detailed
+# router cannot route a few changed nets on a routed database alone: it
+# keeps every routed net, but its first two passes still visit every
+# worker region of the die (run T17's eco stage: 20 and 18 minutes for the
+# three nets of one leaf split).
+source $flow_dir/clock_tree.tcl
+if {[info exists offset_route_limit]} {
+    source $flow_dir/offsets.tcl
+    offsets_from_db
+    route_offsets SS $offset_correction_reach $offset_route_limit $offset_route_tries
+}
+
 global_route -start_incremental
+if {[info exists clock_leaf_route_slew_ps]} {
+    estimate_parasitics -global_routing
+    set split_count 0
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_virtual]} continue
+        foreach entry [leaf_splits [get_name $clock] $clock_leaf_route_slew_ps] {
+            split_leaf {*}$entry clock_leaf_split_$split_count
+            incr split_count
+        }
+    }
+}
 detailed_placement
 global_route -end_incremental
 

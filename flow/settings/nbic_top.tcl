@@ -65,6 +65,11 @@ set eq_register_rows   2
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
+# Design 4 of the clk_core distribution is built by default. Design 3 is
+# the tree of release 1.5 (run T17), kept for comparison: it reads 404.0 ps
+# of insertion at SS against the specification's 350 ps.
+set clock_tree_design 4
+
 # Each clock mux is fixed at its pin with a stronger drive and a repeater
 # beside it. clk_core has a second repeater at the middle of its loads,
 # where the builder starts, and spans 440 um around the keep-out, so its
@@ -76,6 +81,16 @@ set clock_trunk_buffer     BUFx16f_ASAP7_75t_SL
 set clock_trunks {
     clk_core  2
     clk_rx*   1
+}
+
+# In design 4 the muxes are SLVT (5 ps less at SS), and the second clk_core
+# repeater stands halfway from the first to the middle of the loads, where
+# the tree builder puts its root buffer. Beside the root, it left 172 um of
+# wire to the first repeater, whose far end took 34.5 ps and 112 ps of
+# slew (run T17x); halved, the trunk reads 20 ps less at the tree stage.
+if {$clock_tree_design >= 4} {
+    set clock_mux_cell    AO21x2_ASAP7_75t_SL
+    set clock_trunk_reach {clk_core 0.5}
 }
 
 # Each clk_rx tree leaves its partition's north registers (the FEC output
@@ -101,6 +116,16 @@ set clock_tree_options {
     * {-root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
        -sink_clustering_size 36 -sink_clustering_max_diameter 24 -obstruction_aware}
 }
+# Design 4 builds the inner levels of BUFx16f and keeps BUFx12 at the
+# leaves, 21 ps less at the tree stage on T16's placement. BUFx16f leaves
+# raised the skew to 58 ps and BUFx24 read later (run T17x).
+if {$clock_tree_design >= 4} {
+    set clock_tree_options {
+        * {-root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx16f_ASAP7_75t_SL
+           -sink_clustering_buffer BUFx12_ASAP7_75t_SL
+           -sink_clustering_size 36 -sink_clustering_max_diameter 24 -obstruction_aware}
+    }
+}
 
 # Leaf buffer of a register that the tree builder joined to an upper level
 set stray_clock_buffer     BUFx12_ASAP7_75t_SL
@@ -115,6 +140,20 @@ set clock_leaf_slew_ps     58
 # clk_core, less 6 ps for the finished routes and extraction.
 set skew_balance           {clk_core 74}
 
+# Design 4 splits such leaves at global route instead, ahead of the
+# detailed route. The global route estimate reads a leaf's clock slew 3 to
+# 10 ps above the extracted wires (run T16: clkbuf_leaf_114 at 80.7 ps
+# against 70.7 ps, the next at 61.8 against 53.5 ps), so a leaf is split
+# there above 62 ps. Clock nets are given a Prim-Dijkstra topology that
+# weighs the path from the driver: the minimum-wire topology of run T16
+# reached clkbuf_leaf_162, 22 um from its driver, through 110 um of wire
+# around the net's northern loads (38.6 ps extracted against 9.9 ps
+# estimated).
+if {$clock_tree_design >= 4} {
+    set clock_leaf_route_slew_ps 62
+    set clock_routing_alpha      0.8
+}
+
 # An SRAM clock pin is hung by a buffer of its own (about 25 ps) on a tree
 # net within this distance (um).
 set offset_reach           120
@@ -125,6 +164,14 @@ set offset_reach           120
 set offset_correction_reach 150
 set offset_buffer          BUFx12_ASAP7_75t_SL
 set offset_buffer_ps       25
+# In design 4 the offsets are corrected again on the global routes, which
+# read them within 8 ps of the extracted wires (run T17x: u_state0 at
+# +17.7 ps against +25.9 ps). A buffer more than 10 ps off is tried on the
+# four tree nets in reach that rank best, each routed and timed.
+if {$clock_tree_design >= 4} {
+    set offset_route_limit 10
+    set offset_route_tries 4
+}
 
 # Hold is repaired with 15 ps in hand, since the rx input registers came
 # 15 ps later against their clock's mean after routing than estimated (T6f).
