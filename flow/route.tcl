@@ -49,7 +49,10 @@ puts "route: repair [expr {[clock seconds] - $start}] s"
 # router cannot route a few changed nets on a routed database alone: it
 # keeps every routed net, but its first two passes still visit every
 # worker region of the die (run T17's eco stage: 20 and 18 minutes for the
-# three nets of one leaf split).
+# three nets of one leaf split). They follow the repair: ahead of it, the
+# incremental global route of an offset buffer's move stopped with
+# GRT-0116 (congestion) on T18x's tree, and after it the same moves route.
+# The eco stage's swaps take the setup and hold that the moves cost.
 source $flow_dir/clock_tree.tcl
 if {[info exists offset_route_limit]} {
     source $flow_dir/offsets.tcl
