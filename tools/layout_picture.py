@@ -38,6 +38,7 @@ for index, (name, _, _) in enumerate(GROUPS):
         layers[name] = layout.layer(index + 10, 0)
 outline   = layout.layer(1, 0)
 blockages = layout.layer(2, 0)
+tree      = layout.layer(3, 0)
 
 def to_box(values):
     x0, y0, x1, y1 = (int(round(float(v) / layout.dbu)) for v in values)
@@ -47,6 +48,11 @@ with open(boxes_file) as handle:
     for line in handle:
         kind, name, *values = line.split()
         box = to_box(values)
+        if kind == "tree":
+            x0, y0, x1, y1 = (int(round(float(v) / layout.dbu)) for v in values)
+            points = [pya.Point(x0, y0), pya.Point(x1, y1)]
+            top.shapes(tree).insert(pya.Path(points, int(1.0 / layout.dbu)))
+            continue
         if kind == "die":
             top.shapes(outline).insert(box)
         elif kind == "blockage":
@@ -82,6 +88,7 @@ for name, _, color in GROUPS:
         continue
     seen.add(name)
     add_layer(layers[name], color, 0)
+add_layer(tree, "#000000", 0)
 
 view.max_hier()
 die = top.bbox_per_layer(outline)
