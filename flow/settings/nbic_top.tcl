@@ -145,10 +145,11 @@ set skew_balance           {clk_core 74}
 # 10 ps above the extracted wires (run T16: clkbuf_leaf_114 at 80.7 ps
 # against 70.7 ps, the next at 61.8 against 53.5 ps), so a leaf is split
 # there above 62 ps. Clock nets are given a Prim-Dijkstra topology that
-# weighs the path from the driver: the minimum-wire topology of run T16
-# reached clkbuf_leaf_162, 22 um from its driver, through 110 um of wire
-# around the net's northern loads (38.6 ps extracted against 9.9 ps
-# estimated).
+# weighs the path from the driver. It was meant for the net of
+# clkbuf_4_0__f, which reaches clkbuf_leaf_162, 22 um from its driver,
+# through 110 um of wire around u_capbuf2's macro (run T16: 38.6 ps
+# extracted against 9.9 ps estimated), but that net kept its loop with it
+# (run T18x, build c4).
 if {$clock_tree_design >= 4} {
     set clock_leaf_route_slew_ps 62
     set clock_routing_alpha      0.8
