@@ -54,6 +54,12 @@ T16    nbic_top   sign-off            +15.1         0           +4.2     0      
 T17x   nbic_top   clock tree          +1.0          0           +13.0    n/a       n/a    n/a          tree trials on T16's place
 P12    nbic_port  sign-off            +9.1          0           +3.2     0         0      3,609        clean run e670f2e; PASS
 T17    nbic_top   sign-off            +15.1         0           +4.2     0         0      6,972        clean run e670f2e; OPEN
+b16m   nbic_top   eco                 +15.6         0           +3.2     0         0      n/a          T17x's tree routed; scratch
+r05    nbic_top   clock tree          +1.0          0           +13.0    n/a       n/a    n/a          repeater halfway; scratch
+c5     nbic_top   global route        n/a           n/a         n/a      n/a       n/a    n/a          offsets first; GRT-0116
+c4     nbic_top   eco                 +16.1         0           +3.0     0         0      n/a          design 4 on T16's place
+P13    nbic_port  sign-off            +9.1          0           +3.2     0         0      3,609        clean run a1e5b81; PASS
+T18    nbic_top   sign-off            +17.4         0           +3.9     0         0      6,904        clean run a1e5b81; OPEN
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
@@ -62,11 +68,12 @@ flow's own finish report. The T6 runs stopped after the clock tree stage,
 on the flow's placement estimate, except T6f, which went on to GDS. The
 records are in this folder, one per decision: slots.rst (P1, P2),
 partition_timing.rst (P2 to P6), top_timing.rst (T1 to T5), top_clock.rst
-(T6a to T6f), partition_signoff.rst (P7 to P9) and top_closure.rst (T7 to
-T17, P11v, P12). T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
+(T6a to T6f), partition_signoff.rst (P7 to P9), top_closure.rst (T7 to
+T17, P11v, P12) and top_tree.rst (T18x with its scratch builds b16m, r05,
+c5 and c4, T18, P13). T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
 identical to P9, and T14 and T15 identical to P10; P11 and P12 are identical to P11v. T13's figures are the flow's own at its eco stage, with
 hold at FF in functional mode, T13e's hold is shift output hold at FF,
-and T14's, T15's, T15e's, T16v's, T16's and T17's hold is shift hold at FF; T17x's figures are the tree stage's for its BUFx16f tree with the SLVT mux. The hold figures of T8 to T11e are the worst over both
+and T14's, T15's, T15e's, T16v's, T16's and T17's hold is shift hold at FF; T17x's figures are the tree stage's for its BUFx16f tree with the SLVT mux. The eco rows of b16m and c4 give the eco stage's own figures on the extracted wires (hold at FF), r05 the tree stage's; c5 stopped in its route stage. P13 is identical to P12, and T18's hold is the worse of functional and shift hold at FF. The hold figures of T8 to T11e are the worst over both
 modes (shift output hold at FF for T8 to T9e, shift input hold at SS for
 T11), and the DRC count of T9 is that of the deck's sampled windows. T10's
 hold figure is the flow's at global route.
