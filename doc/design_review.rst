@@ -15,7 +15,8 @@ of the greylock-nbic Specification and the greylock-nbic Interface
 Specification. R13 to R15 were found later, while the RTL, the reference
 model and the testbenches were built. C1 to C3 were found when the
 documents were checked against the built design, and C4 and C5 in the
-sign-off reports of run T9.
+sign-off reports of run T9. C6 to C10 were found in a check of the plan for
+the fourth design of the clk_core distribution, before it was built.
 
 The findings are listed below. A test is named by its testbench and test
 name (nbic_top_tb selects a test with +test=NAME), and a run by its name in
@@ -212,4 +213,35 @@ caf8f62.
 |       |                                              |          | of shift paths under 3 ps to slower  |                          |                                  |
 |       |                                              |          | flavours, and puts hold buffers on   |                          |                                  |
 |       |                                              |          | port paths still under 3 ps.         |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C6    | A spine or wider wires for the clk_core      | medium   | Design 4 keeps every clock wire on   | floorplan check (routing | fixed: in run T18 the floorplan  |
+|       | trunk would leave the top's routing layers   |          | M4 to M7 at single width, with       | layers), sign-off DRC,   | check passes its routing layer   |
+|       | (M1 to M7) or the kit's width rules: the     |          | double spacing on the trunk nets,    | run T18                  | item (M7), the clock nets are    |
+|       | trunk at double width broke M4.W.3 in run    |          | and shortens the trunk's long wire   |                          | routed on M4 to M7 as            |
+|       | T9.                                          |          | by moving its second repeater        |                          | set_routing_layers gives them,   |
+|       |                                              |          | instead.                             |                          | and sign-off's DRC and LVS pass  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C7    | The latest registers are spread over several | high     | Design 4 moves the whole             | make targets (clk_core   | fixed: clk_core insertion 340.2  |
+|       | agents' leaves, so mending the one net that  |          | distribution earlier: BUFx16f inner  | insertion), runs T18x    | ps at SS in run T18 (skew 61.0   |
+|       | detours (clkbuf_4_0__f, 146 um) leaves the   |          | levels, an SLVT clock mux and the    | and T18                  | ps); no register arrives after   |
+|       | maximum near 400 ps.                         |          | second trunk repeater halfway to the |                          | 350 ps                           |
+|       |                                              |          | root.                                |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C8    | The records mixed two measures,              | medium   | Every trial is judged on             | record Runs T18x and     | fixed: the record's tables give  |
+|       | check_targets' midpoint over all sinks and   |          | check_targets' measure, and a global | T18, sections 4 and 6    | check_targets' figures at the    |
+|       | one register's late arrival, where global    |          | route figure is compared only with   |                          | tree stage, at global route and  |
+|       | route reads 45 ps above the extracted wires. |          | T16's tree on the same measure.      |                          | extracted                        |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C9    | The eco stage's detailed route (45 minutes)  | medium   | Leaf splits and offset corrections   | runs c4 and T18 (eco     | fixed: no leaf to split in runs  |
+|       | was left for last and would be paid by every |          | move to the route stage, ahead of    | stage run time)          | c4 and T18, whose eco stages     |
+|       | trial.                                       |          | the detailed route. The eco stage    |                          | took 231 s and 254 s against     |
+|       |                                              |          | routes only a leaf still over the    |                          | T17's 3,088 s                    |
+|       |                                              |          | limit on the extracted wires.        |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C10   | A fourth tree that reads worse than release  | high     | The tree is chosen by the setting    | run T18 against run T17  | fixed: run T18 passes every      |
+|       | 1.5 on some target or sign-off item could    |          | clock_tree_design (3 builds release  |                          | target and sign-off item that    |
+|       | have been released.                          |          | 1.5's tree). Design 4 is released    |                          | T17 passed, and the two that T17 |
+|       |                                              |          | only if its clean make signoff is no |                          | missed; design 4 is released as  |
+|       |                                              |          | worse than T17 on every target and   |                          | 1.6                              |
+|       |                                              |          | sign-off item.                       |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+

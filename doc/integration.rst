@@ -318,10 +318,12 @@ the partition's own tree is reported without a limit.
    :start-after: .. section clocks begin
    :end-before: .. section clocks end
 
-In run T11 the clk_core path from the pin to the trunk's tap took 117 ps of
-the insertion, around the keep-out. A register that the tree builder joins
-to an upper tree level gets a leaf buffer of its own. Sign-off holds the
-slew at every clock pin to its limit.
+In run T18 the clk_core path from the pin to the output of the tree's root
+buffer takes 115.5 ps of the insertion at the slow corner. It runs around
+the keep-out through the SLVT clock mux, a BUFx16f repeater beside it and a
+second one halfway to the root. A register that the tree builder joins to
+an upper tree level gets a leaf buffer of its own. Sign-off holds the slew
+at every clock pin to its limit.
 
 .. include:: release_tables.rst
    :start-after: .. section slew begin
@@ -358,7 +360,8 @@ inputs, so that the tree and not hold buffers meets the 50 ps input hold of
 the macro. The schedule (flow/offsets.tcl) gives each entry an offset from
 the mean arrival at the registers of its clock at the slow corner, with a
 tolerance of 25 ps and a limit of 120 ps. The offset buffers are corrected
-on the finished tree, and make targets checks the entries against the limit.
+on the finished tree and again on the global routes, and make targets
+checks the entries against the limit.
 
 .. include:: release_tables.rst
    :start-after: .. section schedule begin

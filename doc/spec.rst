@@ -767,10 +767,11 @@ hold-buffer budget, and the read paths gain the same 50 ps. Every scheduled
 offset is at most 120 ps and is listed with the path it serves, outside the
 skew figures.
 
-The trees are built as follows. Each clock mux is placed at its pin with a
-repeater beside it. The clk_core clock then runs on a trunk of SLVT
-repeaters to the middle of its loads, where an H-tree of SLVT buffers starts,
-with leaves of up to 36 registers within 24 um. The clk_core registers are
+The trees are built as follows. Each clock mux, an SLVT cell, is placed at
+its pin with a repeater beside it. The clk_core clock then runs to a second
+SLVT repeater halfway to the middle of its loads, and from there to the root
+of an H-tree of SLVT BUFx16f buffers at that middle. The tree's leaves are
+SLVT BUFx12 buffers of up to 36 registers within 24 um. The clk_core registers are
 not clock gated, since a gate stands one branch delay ahead of its
 registers and that delay is lost on every enable path. Each clk_rxN tree
 drives its input registers and the partition pin from the pin's repeater.
