@@ -1165,12 +1165,28 @@ proc offset_error {name means corner} {
     return [expr {[clock_arrival_ps [iterm_name $pin] $corner] - [dict get $means $clock_name] - $offset_ps}]
 }
 
+# Moves a pin to another net on the global routes. When the incremental
+# route of the move stops on congestion (GRT-0116), the pin goes back to
+# its net, which is routed again, and the move is reported as refused.
 proc reconnect_global {iterm net} {
+    set start [$iterm getNet]
     global_route -start_incremental
     $iterm disconnect
     $iterm connect $net
-    global_route -end_incremental
+    if {[catch {global_route -end_incremental} message]} {
+        if {![string match *GRT-0116* $message]} {
+            error $message
+        }
+        puts "offsets: move of [iterm_name $iterm] to [$net getName] not routed ($message), left on [$start getName]"
+        global_route -start_incremental
+        $iterm disconnect
+        $iterm connect $start
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        return 0
+    }
     estimate_parasitics -global_routing
+    return 1
 }
 
 # Routing moves the offsets that the tree stage set on the placement
@@ -1216,15 +1232,16 @@ proc route_offsets {corner reach_um limit_ps tries} {
         set best_error $error
         foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
             set net [lindex $candidate 1]
-            reconnect_global $input $net
+            if {![reconnect_global $input $net]} continue
             set trial [offset_error $name $means $corner]
             if {abs($trial) < abs($best_error)} {
                 set best $net
                 set best_error $trial
             }
         }
-        if {[$input getNet] ne $best} {
-            reconnect_global $input $best
+        if {[$input getNet] ne $best && ![reconnect_global $input $best]} {
+            set best [$input getNet]
+            set best_error [offset_error $name $means $corner]
         }
         puts [format "offsets: %-16s on %-44s %6.1f ps off, was %6.1f ps on %s" $name [$best getName] \
             $best_error $error [$start getName]]
