@@ -82,6 +82,19 @@ stage_report groute
 write_db $build_dir/groute.odb
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Placed after the global route database is written, so that every cell and
+# route ahead of them stays as it was. Their tie nets get global routes of
+# their own ahead of the detailed route.
+if {[info exists spare_pitch_um]} {
+    source $flow_dir/spares.tcl
+    global_route -start_incremental
+    insert_spares $spare_pitch_um $spare_kinds [lindex $tie_low 0] $build_dir/spares.txt
+    global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 # The layers are the ones set for global routing above.

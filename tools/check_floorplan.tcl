@@ -69,21 +69,31 @@ if {$high_pins > 0} {
 # Utilization
 # ----------------------------------------------------------------------------
 # Fill and decap cells of the finished design are left out, so that the
-# figure stays the one of placement.
+# figure stays the one of placement. The target is the one of RTL freeze,
+# without spare cells, which are reported beside it.
 if {[info exists utilization_target]} {
     set core [$block getCoreArea]
-    set cell_area 0.0
+    set cell_area  0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
-        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
-    set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+    set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+    set utilization [expr {100.0 * $cell_area / $core_area}]
     if {abs($utilization - $utilization_target) > $utilization_tolerance} {
         fail [format "utilization %.1f %%, target %s +- %s" $utilization $utilization_target $utilization_tolerance]
     } else {
         pass [format "utilization %.1f %%" $utilization]
     }
+    puts [format "      utilization with spare cells %.2f %% (%.1f um2 of spares)" \
+        [expr {100.0 * ($cell_area + $spare_area) / $core_area}] $spare_area]
 }
 
 # ----------------------------------------------------------------------------
@@ -212,9 +222,14 @@ if {[info exists channel_limit]} {
 set plain_flops 0
 set scan_flops  0
 set open_inputs 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match DFFH* $name] || [string match DFFL* $name]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match SDFH* $name]} {
+            incr spare_flops
+        }
+    } elseif {[string match DFFH* $name] || [string match DFFL* $name]} {
         incr plain_flops
     } elseif {[string match SDFH* $name]} {
         incr scan_flops
@@ -230,7 +245,7 @@ if {$scan_flops == 0} {
 } elseif {$plain_flops > 0 || $open_inputs > 0} {
     fail "$plain_flops flops without scan, $open_inputs open scan inputs"
 } else {
-    pass "$scan_flops scan flops, all stitched"
+    pass "$scan_flops scan flops, all stitched, and $spare_flops spare flops off the chains"
 }
 
 if {$failures > 0} {

@@ -151,8 +151,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # SLVT share and hold buffers
 # ----------------------------------------------------------------------------
-# Standard cells only: macros, partitions, fill, decap, taps and end caps
-# are left out. Hold repair names its buffers hold1, hold2 and so on, and
+# Standard cells only: macros, partitions, fill, decap, taps, end caps and
+# spare cells are left out. Hold repair names its buffers hold1, hold2 and so on, and
 # a later resize keeps the name; the shift port buffers placed on the
 # global routes are port_hold_0, port_hold_1 and so on.
 set cells      0
@@ -163,7 +163,7 @@ set hold_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
-        || [string match ENDCAP* [$master getType]]} continue
+        || [string match ENDCAP* [$master getType]] || [string match spare_* [$inst getName]]} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     incr cells
     set cell_area [expr {$cell_area + $area}]

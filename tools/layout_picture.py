@@ -39,6 +39,10 @@ for index, (name, _, _) in enumerate(GROUPS):
 outline   = layout.layer(1, 0)
 blockages = layout.layer(2, 0)
 tree      = layout.layer(3, 0)
+spares    = layout.layer(4, 0)
+
+# Spare cells are drawn enlarged, so that each cluster shows at this scale
+SPARE_MARGIN = 3.0
 
 def to_box(values):
     x0, y0, x1, y1 = (int(round(float(v) / layout.dbu)) for v in values)
@@ -57,6 +61,8 @@ with open(boxes_file) as handle:
             top.shapes(outline).insert(box)
         elif kind == "blockage":
             top.shapes(blockages).insert(box)
+        elif kind == "cell" and name.startswith("spare_"):
+            top.shapes(spares).insert(box.enlarged(int(SPARE_MARGIN / layout.dbu)))
         elif kind in ("cell", "macro"):
             for group, pattern, _ in GROUPS:
                 if re.search(pattern, name):
@@ -89,6 +95,7 @@ for name, _, color in GROUPS:
     seen.add(name)
     add_layer(layers[name], color, 0)
 add_layer(tree, "#000000", 0)
+add_layer(spares, "#e000e0", 0)
 
 view.max_hier()
 die = top.bbox_per_layer(outline)

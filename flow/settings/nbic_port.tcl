@@ -60,6 +60,27 @@ set hold_buffer_pct        8
 set memory_clock_pins      {}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One cluster for each 36-um tile that holds standard cells, placed in
+# free sites after the global route: every cell then has spares within
+# about 30 um. The kinds are the gates of a small logic fix, the slowest
+# flavour of the hold buffer as its delay cell, and the register's own
+# scan flop.
+set spare_pitch_um 36
+set spare_kinds {
+    INVx2_ASAP7_75t_L    2
+    BUFx2_ASAP7_75t_L    2
+    NAND2x1_ASAP7_75t_L  2
+    NOR2x1_ASAP7_75t_L   2
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    XOR2x1_ASAP7_75t_L   1
+    BUFx2_ASAP7_75t_R    1
+    SDFHx1_ASAP7_75t_L   1
+}
+
+# ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
 # Slew and capacitance margin (%) of the repair at global route
