@@ -32,6 +32,7 @@ help:
 	@echo "make signoff                  both levels to GDS, their whole sign-off and the own checks"
 	@echo "own checks: scan-shift, reset-x, targets, flat-timing, probes, mutant-proofs (each with a -bad rule)"
 	@echo "make handoff                  hand-off views of both levels from a make signoff build"
+	@echo "make rehearsal-signoff        the metal-fix rehearsal on the released top, and its sign-off"
 
 # ============================================================================
 # Sources
@@ -103,7 +104,7 @@ endef
 define level_rules
 
 $(BUILD)/$(1)/%.hash: FORCE
-	$$(call write_hash,$$(call $$*_inputs,$(1)),$$($(1)_RTL) $$($(1)_SDC))
+	$$(call write_hash,$$(call $$*_inputs,$(1)),$$($(1)_RTL) $$($(1)_SDC) $$(SPARE_CELLS:%=spare_cells=%))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@echo "== $(1) synth"
@@ -192,11 +193,15 @@ SIGNOFF_OUT  = $(BUILD)/signoff
 model-check:
 	$(MAKE) -C model check
 
-bench:
+# The rehearsal's patched bench runs too, so that a patch that no longer
+# applies or passes shows at once.
+bench: eco-source
 	$(SIGNOFF) run signoff/nbic_port.toml --only lock,design,bench \
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_port.bench
 	$(SIGNOFF) run signoff/nbic_top.toml --only lock,design,bench \
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.bench
+	$(SIGNOFF) run signoff/nbic_top_eco.toml --only lock,design,bench \
+	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top_eco.bench
 
 mutants:
 	$(SIGNOFF) run signoff/nbic_port.toml --only mutants \
@@ -212,6 +217,12 @@ early: $(BUILD)/nbic_port/place.odb $(BUILD)/nbic_port/abstract.lef $(BUILD)/nbi
 	$(SIGNOFF) run signoff/nbic_top.toml --early $(BUILD)/nbic_top/synth.v \
 	    -j $(CHECK_JOBS) --out $(SIGNOFF_OUT)/nbic_top.early
 
+# The metal-fix rehearsal is built and signed off with the release when the
+# top's settings place spare cells.
+SPARE_CELLS ?=
+export SPARE_CELLS
+SPARES := $(if $(SPARE_CELLS),$(filter-out 0,$(SPARE_CELLS)),$(shell grep -l '^set spare_cells *1' flow/settings/nbic_top.tcl))
+
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks. The top is built on the routed partition's views. Every step runs
 # whatever an earlier one found, and the target fails if any of them did.
@@ -221,6 +232,9 @@ signoff:
 	$(MAKE) --no-print-directory PARTITION_STAGE=final nbic_port-abstract nbic_top-finish || exit 1; \
 	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/nbic_top.toml -j $(CHECK_JOBS) || status=1; \
+	if [ -n "$(SPARES)" ]; then \
+	    $(MAKE) --no-print-directory rehearsal-signoff || status=1; \
+	fi; \
 	for check in scan-shift-all reset-x reset-x-bad scan-shift-bad targets targets-bad \
 	             flat-timing flat-timing-bad probes probes-bad mutant-proofs mutant-proofs-bad \
 	             handoff handoff-bad; do \

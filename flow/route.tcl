@@ -87,7 +87,10 @@ write_db $build_dir/groute.odb
 # Placed after the global route database is written, so that every cell and
 # route ahead of them stays as it was. Their tie nets get global routes of
 # their own ahead of the detailed route.
-if {[info exists spare_pitch_um]} {
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    set spare_cells $::env(SPARE_CELLS)
+}
+if {$spare_cells} {
     source $flow_dir/spares.tcl
     global_route -start_incremental
     insert_spares $spare_pitch_um $spare_kinds [lindex $tie_low 0] $build_dir/spares.txt

@@ -66,7 +66,8 @@ set memory_clock_pins      {}
 # free sites after the global route: every cell then has spares within
 # about 30 um. The kinds are the gates of a small logic fix, the slowest
 # flavour of the hold buffer as its delay cell, and the register's own
-# scan flop.
+# scan flop. SPARE_CELLS in the environment overrides spare_cells.
+set spare_cells    1
 set spare_pitch_um 36
 set spare_kinds {
     INVx2_ASAP7_75t_L    2

@@ -1,0 +1,310 @@
+# ============================================================================
+# rehearsal.tcl    Header error flag fix on spare cells, metal only
+# ============================================================================
+
+set corners {SS FF}
+set ::clock_tree_built 1
+set stage_input $::env(START_ODB)
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join [file dirname $eco_dir] flow load.tcl]
+
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "rehearsal: no instance $name"
+    }
+    return $inst
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Logic of the fix on the spare kinds
+# ----------------------------------------------------------------------------
+# Yosys maps the cone onto the gates that every spare cluster holds:
+# inverters, NAND2, NOR2, AOI21 and OAI21.
+set script [open $build_dir/cone.ys w]
+puts $script "read_verilog $eco_dir/rehearsal_cone.v"
+puts $script "synth -top rehearsal_cone -flatten -noabc"
+puts $script "abc -g NAND,NOR,AOI3,OAI3"
+puts $script "opt_clean -purge"
+puts $script "write_blif -icells $build_dir/cone.blif"
+close $script
+exec env TMPDIR=/tmp yosys -q -s $build_dir/cone.ys > $build_dir/cone.log 2>@1
+
+set gate_kinds {
+    $_NOT_   {INVx2_ASAP7_75t_L   {A A}             Y}
+    $_NAND_  {NAND2x1_ASAP7_75t_L {A A B B}         Y}
+    $_NOR_   {NOR2x1_ASAP7_75t_L  {A A B B}         Y}
+    $_AOI3_  {AOI21x1_ASAP7_75t_L {A A1 B A2 C B}   Y}
+    $_OAI3_  {OAI21x1_ASAP7_75t_L {A A1 B A2 C B}   Y}
+}
+set gates {}
+set aliases [dict create]
+set blif [open $build_dir/cone.blif]
+set lines [split [read $blif] \n]
+close $blif
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\.subckt (\S+) (.*)$} $line -> type pins]} {
+        if {![dict exists $gate_kinds $type]} {
+            error "rehearsal: cone gate $type has no spare kind"
+        }
+        set connections [dict create]
+        foreach pin $pins {
+            lassign [split $pin =] port signal
+            dict set connections $port $signal
+        }
+        lappend gates [list $type $connections]
+    } elseif {[regexp {^\.names (\S+) (\S+)$} $line -> from to] && [lindex $lines [expr {$index + 1}]] eq "1 1"} {
+        dict set aliases $to $from
+    } elseif {[regexp {^\.names (\S+)$} $line -> constant] && $constant ni {$false $true $undef}} {
+        error "rehearsal: constant $constant in the cone"
+    }
+}
+puts "rehearsal: cone of [llength $gates] gates"
+
+# ----------------------------------------------------------------------------
+# Existing nets the cone reads
+# ----------------------------------------------------------------------------
+set register_pins [dict create \
+    write_n        {u_cfg_engine.request_write$_DFFE_PP_ QN} \
+    error_seen_n   {u_core_regs.header_error_seen$_SDFF_PN0_ QN} \
+    reset_stable_n {u_core_reset_sync.stable$_DFF_PN0_ QN}]
+for {set bit 0} {$bit < 8} {incr bit} {
+    dict set register_pins address_n\[$bit\] [list u_cfg_engine.request_address\[$bit\]\$_DFFE_PP_ QN]
+}
+set sources [dict create]
+dict for {port entry} $register_pins {
+    lassign $entry inst_name pin
+    dict set sources $port [[[find_inst $inst_name] findITerm $pin] getNet]
+}
+
+# The cut: rdata[16]'s QN at the one gate on its way to reply_word[16].
+# Its other loads (the register's own hold and the scan chain) keep it.
+set read_register  [find_inst {u_core_regs.rdata[16]$_DFFE_PP_}]
+set reply_register [find_inst {u_cfg_engine.reply_word[16]$_SDFFE_PN0P_}]
+set reply_cone [dict create]
+set todo [list [[$reply_register findITerm D] getNet]]
+while {[llength $todo] > 0} {
+    set net  [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [dict exists $reply_cone [$inst getName]]} continue
+        dict set reply_cone [$inst getName] 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend todo [$input getNet]
+            }
+        }
+    }
+}
+set cut_net [[$read_register findITerm QN] getNet]
+set cut_pins {}
+foreach iterm [$cut_net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $reply_cone [[$iterm getInst] getName]]} {
+        lappend cut_pins $iterm
+    }
+}
+if {[llength $cut_pins] != 1} {
+    error "rehearsal: [llength $cut_pins] loads of [$cut_net getName] on the reply path, expected one"
+}
+set cut_pin [lindex $cut_pins 0]
+dict set sources read_data_n $cut_net
+puts "rehearsal: cut [[$cut_pin getInst] getName]/[[$cut_pin getMTerm] getName] from [$cut_net getName]"
+
+# Paths through the cut net before the fix, on the release's extracted wires
+foreach corner $corners {
+    read_spef -corner $corner [file join [file dirname $stage_input] $design.spef]
+}
+foreach {corner delay} {SS max FF min} {
+    set path [find_timing_paths -through $cut_net -path_delay $delay -corner $corner -group_path_count 1]
+    puts [format "rehearsal: before, %s %s slack %.1f ps at %s" $corner $delay [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Each gate takes the free spare of its kind nearest the middle of the
+# registers that the cone joins.
+set sum_x 0
+set sum_y 0
+set ends [list $read_register $reply_register [$cut_pin getInst]]
+dict for {port entry} $register_pins {
+    lappend ends [find_inst [lindex $entry 0]]
+}
+foreach inst $ends {
+    lassign [inst_center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set target_x [expr {$sum_x / [llength $ends]}]
+set target_y [expr {$sum_y / [llength $ends]}]
+
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    dict lappend free [[$inst getMaster] getName] $inst
+}
+
+proc take_spare {master_name} {
+    global free target_x target_y
+    if {![dict exists $free $master_name] || [llength [dict get $free $master_name]] == 0} {
+        error "rehearsal: no free spare $master_name"
+    }
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $free $master_name] {
+        lassign [inst_center $inst] x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    dict set free $master_name [lsearch -all -inline -not -exact [dict get $free $master_name] $best]
+    return $best
+}
+
+set flop [take_spare SDFHx1_ASAP7_75t_L]
+set clock_net [[$reply_register findITerm CLK] getNet]
+set used [list $flop]
+set placed_gates {}
+foreach gate $gates {
+    lassign $gate type connections
+    set spare [take_spare [lindex [dict get $gate_kinds $type] 0]]
+    lappend used $spare
+    lappend placed_gates [list $spare $type $connections]
+}
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+# OpenROAD connects no pin of a dont_touch instance, so the spares taken
+# lose it first. Every net whose pins change loses its wires, and the
+# incremental global route gives it new guides.
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+
+# The flop keeps SE and SI tied low, off the scan chains.
+set touched [dict create]
+foreach inst $used {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {$inst eq $flop && [[$iterm getMTerm] getName] in {SE SI}} continue
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set tie [$iterm getNet]
+            $tie setDoNotTouch 0
+            dict set touched [$tie getName] $tie
+            $iterm disconnect
+        }
+    }
+}
+
+proc signal_net {signal} {
+    global sources aliases block touched
+    while {[dict exists $aliases $signal]} {
+        set signal [dict get $aliases $signal]
+    }
+    if {[dict exists $sources $signal]} {
+        set net [dict get $sources $signal]
+    } else {
+        regsub {^\$abc\$[0-9]+\$new_} $signal {} signal
+        set name eco_[regsub -all {[^A-Za-z0-9]+} $signal _]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $name]
+        }
+    }
+    dict set touched [$net getName] $net
+    return $net
+}
+
+foreach entry $placed_gates {
+    lassign $entry spare type connections
+    lassign [dict get $gate_kinds $type] master_name input_map output_pin
+    dict for {port signal} $connections {
+        if {$port eq "Y"} {
+            [$spare findITerm $output_pin] connect [signal_net $signal]
+        } else {
+            [$spare findITerm [dict get $input_map $port]] connect [signal_net $signal]
+        }
+    }
+}
+
+[$flop findITerm D]   connect [signal_net flag_next]
+[$flop findITerm QN]  connect [signal_net flag_n]
+[$flop findITerm CLK] connect $clock_net
+dict set touched [$clock_net getName] $clock_net
+
+$cut_pin disconnect
+$cut_pin connect [signal_net read_data_fixed_n]
+
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[string match spare_*_tie $name]} {
+        $net setDoNotTouch 1
+    }
+}
+global_route -end_incremental
+puts "rehearsal: [llength $used] spares taken, [dict size $touched] nets rerouted"
+
+set report [open $build_dir/rehearsal.txt w]
+puts $report "cut [[$cut_pin getInst] getName]/[[$cut_pin getMTerm] getName] from [$cut_net getName]"
+puts $report "clock [$clock_net getName] to [$flop getName]/CLK"
+foreach inst $used {
+    lassign [inst_center $inst] x y
+    puts $report [format "spare %-32s %-20s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+foreach name [lsort [dict keys $touched]] {
+    puts $report "net $name"
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+detailed_route \
+    -output_drc $build_dir/rehearsal_drc.rpt \
+    -verbose    1
+puts "rehearsal: detailed route [expr {[clock seconds] - $start}] s"
+write_db $build_dir/eco.odb
+
+# ----------------------------------------------------------------------------
+# New paths on the extracted wires
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/rehearsal.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/rehearsal.spef
+}
+# Setup at SS and hold at FF of every path through a net of the fix, in ps
+set eco_nets [get_nets eco_*]
+set paths [open $build_dir/rehearsal_paths.rpt w]
+foreach {corner delay} {SS max FF min SS min FF max} {
+    set path [find_timing_paths -through $eco_nets -path_delay $delay -corner $corner -group_path_count 1]
+    set slack [get_property $path slack]
+    puts $paths [format "%-3s %-3s %8.1f ps  %s" $corner $delay $slack [get_full_name [get_property $path endpoint]]]
+    puts [format "rehearsal: %s %s slack %.1f ps at %s" $corner $delay $slack [get_full_name [get_property $path endpoint]]]
+}
+close $paths
+report_checks -through $eco_nets -path_delay min_max -corner FF -format full_clock_expanded -digits 1 \
+    > $build_dir/rehearsal_paths_FF.rpt
+report_checks -through $eco_nets -path_delay min_max -corner SS -format full_clock_expanded -digits 1 \
+    > $build_dir/rehearsal_paths_SS.rpt
