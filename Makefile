@@ -237,7 +237,7 @@ signoff:
 	fi; \
 	for check in scan-shift-all reset-x reset-x-bad scan-shift-bad targets targets-bad \
 	             flat-timing flat-timing-bad probes probes-bad mutant-proofs mutant-proofs-bad \
-	             handoff handoff-bad; do \
+	             handoff handoff-bad rehearsal-bench-bad; do \
 	    $(MAKE) --no-print-directory PARTITION_STAGE=final $$check || status=1; \
 	done; \
 	exit $$status

@@ -126,8 +126,9 @@ puts "rehearsal: cut [[$cut_pin getInst] getName]/[[$cut_pin getMTerm] getName] 
 foreach corner $corners {
     read_spef -corner $corner [file join [file dirname $stage_input] $design.spef]
 }
+set cut_timing_net [get_nets [string map {[ \\[ ] \\]} [$cut_net getName]]]
 foreach {corner delay} {SS max FF min} {
-    set path [find_timing_paths -through $cut_net -path_delay $delay -corner $corner -group_path_count 1]
+    set path [find_timing_paths -through $cut_timing_net -path_delay $delay -corner $corner -group_path_count 1]
     puts [format "rehearsal: before, %s %s slack %.1f ps at %s" $corner $delay [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
 }

@@ -99,3 +99,18 @@ rehearsal-signoff:
 	$(SIGNOFF) run signoff/nbic_top_eco.toml -D build=$(BUILD) -j $(CHECK_JOBS) || status=1; \
 	$(MAKE) --no-print-directory rehearsal-targets || status=1; \
 	exit $$status
+
+# The patched bench must fail on the released RTL, and in its config run
+.PHONY: rehearsal-bench-bad
+
+rehearsal-bench-bad: eco-source
+	@echo "== rehearsal-bench-bad"
+	@mkdir -p $(ECO_DIR); \
+	log=$(ECO_DIR)/bench_bad.log; \
+	if $(SIGNOFF) run tests/cases/rehearsal/released_rtl.toml --only bench -j $(CHECK_JOBS) \
+	    --out $(SIGNOFF_OUT)/rehearsal_bench_bad > $$log 2>&1; then \
+	    echo "rehearsal-bench-bad: the patched bench passed on the released RTL"; exit 1; \
+	fi; \
+	grep -q 'fail run/test=config: BENCH FAIL read core 0e gives 00000005, expected 00010005' $$log \
+	    || { echo "rehearsal-bench-bad: no failure of the config run's flag read"; tail -5 $$log; exit 1; }; \
+	echo "   rejected, as expected"
