@@ -16,7 +16,9 @@ Specification. R13 to R15 were found later, while the RTL, the reference
 model and the testbenches were built. C1 to C3 were found when the
 documents were checked against the built design, and C4 and C5 in the
 sign-off reports of run T9. C6 to C10 were found in a check of the plan for
-the fourth design of the clk_core distribution, before it was built.
+the fourth design of the clk_core distribution, before it was built, and
+C11 to C15 in a check of the plan for spare cells and the metal-fix
+rehearsal.
 
 The findings are listed below. A test is named by its testbench and test
 name (nbic_top_tb selects a test with +test=NAME), and a run by its name in
@@ -244,4 +246,32 @@ caf8f62.
 |       |                                              |          | only if its clean make signoff is no |                          | missed; design 4 is released as  |
 |       |                                              |          | worse than T17 on every target and   |                          | 1.6                              |
 |       |                                              |          | sign-off item.                       |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C11   | A thirteenth bench run for the rehearsal's   | medium   | The patched bench checks the flag    | make bench               | fixed: the patched bench's       |
+|       | test would break the bench's limit of twelve |          | inside its configuration run         | (nbic_top_eco.bench),    | twelve runs pass, and its config |
+|       | runs.                                        |          | (+test=config), which gains four     | make rehearsal-bench-bad | run fails on the released RTL at |
+|       |                                              |          | checks, and three of its checks      |                          | the first flag read              |
+|       |                                              |          | expect bit 16.                       |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C12   | An ECO configuration that shares nbic_top's  | medium   | The rehearsal has its own file and   | signoff lock, make bench | fixed: the lock check passes     |
+|       | name would share its output folder, pending  |          | name, signoff/nbic_top_eco.toml,     | (nbic_top_eco.bench)     | with nbic_top_eco, and its bench |
+|       | rows and record rows.                        |          | which includes nbic_top's locked     |                          | run writes a folder of its own;  |
+|       |                                              |          | limits.                              |                          | its whole sign-off has not run   |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C13   | If the spares are not released, the          | medium   | make rehearsal-signoff with          | make rehearsal-signoff   | open: not run that way           |
+|       | rehearsal has no database to start from.     |          | SPARE_CELLS=1 and a build folder of  | BUILD=build/spares       |                                  |
+|       |                                              |          | its own builds both levels with      | SPARE_CELLS=1            |                                  |
+|       |                                              |          | spares and the rehearsal on them.    |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C14   | Spares inserted after the tree stage would   | high     | The route stage inserts the spares   | runs P14x and T19x       | fixed: groute.odb is T18's bit   |
+|       | be worked around by the route stage's hold   |          | after it writes groute.odb, with     | (cells moved against     | for bit at both levels, and no   |
+|       | repair, setup repair, offset moves and leaf  |          | every other cell locked, ahead of    | T18's groute.odb)        | cell of it moved                 |
+|       | splits.                                      |          | the detailed route.                  |                          |                                  |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C15   | OpenROAD refuses to connect or disconnect a  | medium   | The rehearsal clears dont_touch on   | run E1x (rehearsal log,  | open: E1x took 16 spares and     |
+|       | pin of a dont_touch spare (ODB-0369,         |          | the spares that it takes and no      | frozen check)            | cleared dont_touch on those      |
+|       | ODB-0370), and a [frozen] except that        |          | other. The except entry names the    |                          | alone, and ran to the detailed   |
+|       | matches nothing fails.                       |          | spare flop pattern, which the taken  |                          | route, which stopped with        |
+|       |                                              |          | flop matches.                        |                          | DRT-1231; the frozen check has   |
+|       |                                              |          |                                      |                          | not run                          |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+

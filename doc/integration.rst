@@ -746,3 +746,93 @@ way, at either corner, fails.
 
 Each offset is also held to the window of its schedule entry by make
 targets (section 4.4).
+
+10 Spare cells and metal fixes
+==============================
+
+10.1 Spare cells
+----------------
+
+Both levels hold spare cells, so that a logic fix found after tape-out can
+be made on metal alone. The clusters and their cells are given in the
+greylock-nbic Specification, section 9. The route stage places them after
+it has written its global route database and ahead of the detailed route,
+with every other cell locked, so each spare takes a free site and no cell of
+the design moves. Their tie nets are routed with the rest. The figures of
+each level are listed below.
+
+=================================  ==============  ==============
+Figure                             nbic_port       nbic_top
+=================================  ==============  ==============
+clusters                           8               79
+spare cells                        112             1,106
+spare area                         12.0 um2        118.6 um2
+utilization, without spares        57.8%           n/a
+utilization, with spares           58.0%           n/a
+farthest cell from a cluster       25.4 um         31.3 um
+=================================  ==============  ==============
+
+The figures come from the scratch runs P14x and T19x, which reran the
+route stage and the stages after it on a copy of release 1.6's build
+(record "Runs P14x, T19x and E1x: spare cells and the metal-fix
+rehearsal"). Release 1.6 itself holds no spare cell. The top has no
+utilization target, since its core holds the partitions and the macros.
+In the top the clusters stand in the clk_core logic around the keep-out,
+beside the macros, in the channels and along the I/O registers at the
+partitions' pins.
+
+The utilization that the floorplan check judges is the one of RTL freeze,
+without spares, and the check reports the figure with them beside it. The
+spares are left out of the SLVT and hold buffer shares of make targets.
+Every spare is dont_touch, so no later repair takes or moves it, and the
+spare flops are on no scan chain. Their D, SE, SI and CLK pins are tied
+low.
+
+10.2 Making a metal fix
+-----------------------
+
+A fix is made on the released top's final database, with its RTL and
+testbench change as a patch in eco/, which make applies to a copy in
+build/nbic_top_eco/src. The released RTL and scripts stay as they are. A fix
+goes through the following steps, as eco/rehearsal.tcl does for the
+rehearsal of the greylock-nbic Specification, section 12.
+
+1. The patched RTL is synthesized with the flow's own script. Equivalence
+   proves the fixed layout against this netlist.
+2. The logic of the fix is written as a small module of the layout's
+   existing nets (eco/rehearsal_cone.v), with every register input taken
+   from its QN. Yosys maps it onto the spare kinds: inverters, NAND2,
+   NOR2, AOI21 and OAI21.
+3. Each gate takes the free spare of its kind nearest the registers that the
+   fix joins, and the new flop is clocked from the leaf of the register
+   that reads it. OpenROAD connects no pin of a dont_touch instance, so the
+   spares taken lose that property first. The cut pin is moved from its
+   net to the fix's output.
+4. Every net whose pins change loses its wires, gets new guides from an
+   incremental global route and is routed again by the detailed router on
+   M1 to M7. The router may also move neighbouring wires on these layers.
+5. The paths through the fix are timed on the extracted wires, setup at SS
+   and hold at FF. A hold miss would take a spare delay cell.
+6. The finish stage runs on the result as on the release. Filler finds no
+   free site, and the stage extracts, reports and writes the GDS.
+
+make rehearsal-signoff then judges the result with its own configuration,
+signoff/nbic_top_eco.toml, which holds the same limits and a [frozen] table.
+Against the released database, the base layers, ports, pin shapes, pin
+order and outline must be unchanged, wires may change only on M1 to M7 and
+their vias, and the clock tree may gain only the spare flop as a sink. make
+rehearsal-targets holds the result to the clock and offset targets. make
+signoff runs all of this after the release's own sign-off when the top's
+settings place spares.
+
+The rehearsal has run as far as the detailed route, on the scratch top
+T19x (record "Runs P14x, T19x and E1x: spare cells and the metal-fix
+rehearsal", section 6). Yosys mapped its logic onto 15 spare gates, the
+script took them and one spare flop from three clusters beside the
+configuration registers, and the incremental global route of the 32
+changed nets passed. The detailed router then stopped with DRT-1231 on an
+access point of a register pin that the fix does not touch. It stops the
+same way on the routed top with spares and no fix, and does not on T18's
+routed top without spares. Until that is solved, a metal fix on this
+layout cannot be routed, and the rehearsal has no fixed database and no
+sign-off verdict.

@@ -783,6 +783,28 @@ partition's view gives) arrive together. Every SRAM clock pin is driven by a
 buffer of its own, taken from the tree net whose arrival gives the scheduled
 offset. The schedule is the file flow/offsets.tcl.
 
+Both levels hold spare cells for logic fixes that change only metal. They
+stand in clusters, one for each 36 um square of the core that holds
+standard cells, so that every cell has a cluster within about 30 um. Each
+cluster is listed below. Its inputs are tied low through its own tie cell
+and its outputs are open. The spares are on no scan chain, and no repair of
+the flow takes them.
+
+=====  ====================  ================================================
+Count  Cell                  Use
+=====  ====================  ================================================
+2      INVx2_ASAP7_75t_L     inverter
+2      BUFx2_ASAP7_75t_L     buffer
+2      NAND2x1_ASAP7_75t_L   two-input NAND
+2      NOR2x1_ASAP7_75t_L    two-input NOR
+1      AOI21x1_ASAP7_75t_L   AND-OR-invert
+1      OAI21x1_ASAP7_75t_L   OR-AND-invert
+1      XOR2x1_ASAP7_75t_L    exclusive OR
+1      BUFx2_ASAP7_75t_R     delay cell for a hold fix (the slowest flavour)
+1      SDFHx1_ASAP7_75t_L    scan flop, the registers' own kind
+1      TIELOx1_ASAP7_75t_L   tie cell of the cluster's inputs
+=====  ====================  ================================================
+
 10 Timing budgets
 =================
 
@@ -890,3 +912,20 @@ levels add. The macro power estimates for IR analysis are 3.0 mW per
 The south edge carries 60 pins for each port within its partition's 40 um
 span, about 0.67 um a pin. The north edge carries 200 FEC pins on each side
 of the keep-out within 110 um, about 0.55 um a pin.
+
+12 Metal-fix rehearsal
+======================
+
+A metal-only fix of the top is rehearsed on the released layout. The
+rehearsal is not part of the product: the released RTL, the greylock-nbic
+Interface Specification and every release lack it.
+
+In the rehearsal, the core register HEADER_ERRORS (0x0E) gains bit 16, a
+flag that is set by the first counted header error and cleared only by
+the core reset. Bit 16 of the core's read data is the rdata register's bit
+ORed with the flag while the request reads HEADER_ERRORS, so a write to the
+register still replies 0. The change is the patch eco/rehearsal.patch to
+the RTL and the testbench, and the bench's configuration run checks the
+flag before and after header errors, after a write and after a core reset.
+How the fix is made on spare cells and judged is described in the
+greylock-nbic Integration Notes, section 10.

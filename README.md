@@ -63,6 +63,30 @@ limit 100 ps) and the top's IR drop (1.3727% against 1.3724%).
 Design 3, the tree of release 1.5, is still built with
 clock_tree_design 3 in flow/settings/nbic_top.tcl.
 
+## After release 1.6: spare cells and a metal-fix rehearsal
+
+Later revisions place spare cells at both levels (flow setting
+spare_cells 1): one cluster of 15 cells for each 36 um tile with
+standard cells, in free sites, after the route stage's global route, so
+that no cell of the placement moves. They also rehearse a metal-only fix
+on the routed top (eco/): a new register bit, HEADER_ERRORS bit 16,
+mapped onto spare cells and signed off with its own configuration,
+signoff/nbic_top_eco.toml. These have been built only in scratch runs on
+a copy of T18's build (the record "Runs P14x, T19x and E1x: spare cells
+and the metal-fix rehearsal"). Release 1.7, which would carry them, needs
+a `make signoff` from a clean checkout, which has not run, so release 1.6
+stands and the figures below are T18's.
+
+![nbic_top with its spare clusters, run T19x](runs/nbic_top_spares.png)
+
+In the scratch runs both levels with spares end as T18 does: the
+partition in SIGNOFF PASS (28 checks) and the top in SIGNOFF OPEN on the
+mutants' tool row alone (29 checks passed), with every target met. The
+rehearsal does not yet route: its logic maps onto 16 spare cells and its
+32 nets pass global route, but the detailed router stops with DRT-1231
+on the routed top with spares, with or without the fix, so the
+rehearsal has no sign-off verdict.
+
 ## Targets and results
 
 Timing figures are sign-off's, extracted, with 5% derates and 30 ps setup
@@ -118,7 +142,8 @@ signoff of revision a1e5b81.
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records and layout pictures |
 | tools/ | the project's own checks, the bump plan and the layout picture |
-| mk/ | make rules of the own checks |
+| mk/ | make rules of the own checks and the rehearsal |
+| eco/ | the metal-fix rehearsal: its RTL and bench patch, the fix's logic and its script |
 
 ## Tools
 
@@ -139,6 +164,7 @@ PASS counts as signed off.
 | `make release-tables BUILD=<build> RUN=<run> REV=<revision>` | the generated tables of the Integration Notes and the Specification (doc/release_tables.rst) from a `make signoff` build, with a `-bad` rule |
 | `make bumps` | the top's bump feed points for the IR check |
 | `make picture LEVEL=<level>` | the layout picture of a placed level, into runs/ |
+| `make rehearsal-signoff` | the metal-fix rehearsal on the released top, its sign-off and its targets; `make rehearsal-bench-bad` sees its bench fail on the released RTL |
 
 ## Open items
 
@@ -159,6 +185,6 @@ In short:
   failed: mutants", since nothing may be open at a release and the
   mutants' tool row is (the record "Runs T18x and T18: the fourth clk_core
   distribution", section 8).
-- Release 1.6 is the build of revision a1e5b81. Later revisions change
-  only records, documents, the layout picture script and comments of
-  flow/settings/nbic_top.tcl.
+- Release 1.6 is the build of revision a1e5b81. Later revisions add the
+  spare cells, the route stage's guard of the offset correction and the
+  metal-fix rehearsal, which no clean make signoff has built yet.
