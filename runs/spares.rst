@@ -190,13 +190,19 @@ rehearsal with -no_pin_access                  DRT-0215 and DRT-0218 on 65 nets,
 T19x's final database, unchanged               DRT-1231 on the same pin
 T19x's final DEF with its guides, unchanged    DRT-1231 on the same pin
 T19x's route database, unchanged               DRT-1231 on the same pin
+T19x's route database, spares not dont_touch   DRT-1231 on the same pin
+T19x's route database, spares PLACED           DRT-1231 on the same pin
+T19x's route database, tie nets' wires cut     DRT-1231 on the same pin
 T18's route database (no spares), unchanged    no DRT-1231 by 20% of iteration 0; stopped there
+T18's groute.odb with spares, unrouted         no DRT-1231 by 30% of iteration 0; stopped there
 =============================================  ===================================================
 
 A second detailed route of the top therefore fails on a routed database
-with spares and passes far enough on one without them. The fix itself is
-not the cause, and the fill is not either. Which property of the spares
-stops the pin access of that register was not traced. E1x wrote no fixed
+with spares, and passes far enough on a routed one without them and on an
+unrouted one with them. The fix itself is not the cause, and neither are
+the fill, the spares' dont_touch and FIRM status or their tie nets' wires.
+Which property of a routed database with spares stops the pin access of
+that register was not traced. E1x wrote no fixed
 database, so the fix's new paths were not timed after routing and the
 rehearsal's sign-off (signoff/nbic_top_eco.toml) and its targets did not
 run. Its bench did: the patched bench passes all twelve runs (make bench),
