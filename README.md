@@ -66,11 +66,11 @@ clock_tree_design 3 in flow/settings/nbic_top.tcl.
 ## After release 1.6: spare cells and a metal-fix rehearsal
 
 Later revisions place spare cells at both levels (flow setting
-spare_cells 1): one cluster of 15 cells for each 36 um tile with
+spare_cells 1): one cluster of 13 spares and a tie cell for each 36 um tile with
 standard cells, in free sites, after the route stage's global route, so
 that no cell of the placement moves. They also rehearse a metal-only fix
 on the routed top (eco/): a new register bit, HEADER_ERRORS bit 16,
-mapped onto spare cells and signed off with its own configuration,
+mapped onto spare cells, to be signed off with its own configuration,
 signoff/nbic_top_eco.toml. These have been built only in scratch runs on
 a copy of T18's build (the record "Runs P14x, T19x and E1x: spare cells
 and the metal-fix rehearsal"). Release 1.7, which would carry them, needs
