@@ -811,6 +811,10 @@ rehearsal of the greylock-nbic Specification, section 12.
 4. Every net whose pins change loses its wires, gets new guides from an
    incremental global route and is routed again by the detailed router on
    M1 to M7. The router may also move neighbouring wires on these layers.
+   On the routed top with spares, the router's first iteration stops at
+   some SE pins of untouched flops (DRT-1231), so every scan enable net is
+   routed again with the fix, and a net that still stops the router is
+   added and the route repeated, at most four times.
 5. The paths through the fix are timed on the extracted wires, setup at SS
    and hold at FF. A hold miss would take a spare delay cell.
 6. The finish stage runs on the result as on the release. Filler finds no
@@ -825,14 +829,14 @@ rehearsal-targets holds the result to the clock and offset targets. make
 signoff runs all of this after the release's own sign-off when the top's
 settings place spares.
 
-The rehearsal has run as far as the detailed route, on the scratch top
-T19x (record "Runs P14x, T19x and E1x: spare cells and the metal-fix
-rehearsal", section 6). Yosys mapped its logic onto 15 spare gates, the
-script took them and one spare flop from three clusters beside the
-configuration registers, and the incremental global route of the 32
-changed nets passed. The detailed router then stopped with DRT-1231 on an
-access point of a register pin that the fix does not touch. It stops the
-same way on the routed top with spares and no fix, and does not on T18's
-routed top without spares. Until that is solved, a metal fix on this
-layout cannot be routed, and the rehearsal has no fixed database and no
-sign-off verdict.
+The rehearsal has been run on the scratch top T19x (record "Runs P14x,
+T19x and E1x: spare cells and the metal-fix rehearsal", section 6). Yosys
+mapped its logic onto 15 spare gates, the script took them and one spare
+flop from three clusters beside the configuration registers, and the 32
+changed nets and the 359 scan enable nets were routed again in 2,067 s.
+Equivalence proves the result against the patched RTL, the new paths meet
+setup and hold on the extracted wires, and the clock targets pass with the
+spare flop as a new sink. Its sign-off fails on one setup path, by 6.1 ps
+at SS, because the fix takes an address bit from its register's own output
+and slows that register's critical path. A register input of a fix should
+therefore be taken through a spare buffer beside its register.

@@ -279,33 +279,36 @@ close $report
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-set start [clock seconds]
-detailed_route \
-    -output_drc $build_dir/rehearsal_drc.rpt \
-    -verbose    1
-puts "rehearsal: detailed route [expr {[clock seconds] - $start}] s"
-write_db $build_dir/eco.odb
-
-# ----------------------------------------------------------------------------
-# New paths on the extracted wires
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/rehearsal.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/rehearsal.spef
+# The router runs in sessions of its own on the database written here. On
+# the routed top with spares its first iteration stopped at pins of
+# untouched nets whose access points lie just outside the worker that holds
+# the net's wires (DRT-1231, run E1x). Such a net then loses its wires too,
+# and the route is run again, at most four times.
+write_db $build_dir/rehearsal_global.odb
+set reroute_file [open $build_dir/rehearsal_reroute.txt w]
+close $reroute_file
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+    set log $build_dir/rehearsal_route_$attempt.log
+    if {![catch {exec env START_ODB=$build_dir/rehearsal_global.odb \
+            openroad -no_init -no_splash -exit $eco_dir/rehearsal_route.tcl > $log 2>@1}]} {
+        set routed 1
+        break
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+        error "rehearsal: detailed route failed, see $log"
+    }
+    set net [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$net getNet]
+    puts "rehearsal: route $attempt stopped at $inst_name/$pin_name, [$net getName] is rerouted too"
+    set reroute_file [open $build_dir/rehearsal_reroute.txt a]
+    puts $reroute_file [$net getName]
+    close $reroute_file
 }
-# Setup at SS and hold at FF of every path through a net of the fix, in ps
-set eco_nets [get_nets eco_*]
-set paths [open $build_dir/rehearsal_paths.rpt w]
-foreach {corner delay} {SS max FF min SS min FF max} {
-    set path [find_timing_paths -through $eco_nets -path_delay $delay -corner $corner -group_path_count 1]
-    set slack [get_property $path slack]
-    puts $paths [format "%-3s %-3s %8.1f ps  %s" $corner $delay $slack [get_full_name [get_property $path endpoint]]]
-    puts [format "rehearsal: %s %s slack %.1f ps at %s" $corner $delay $slack [get_full_name [get_property $path endpoint]]]
+if {!$routed} {
+    error "rehearsal: no detailed route after four attempts"
 }
-close $paths
-report_checks -through $eco_nets -path_delay min_max -corner FF -format full_clock_expanded -digits 1 \
-    > $build_dir/rehearsal_paths_FF.rpt
-report_checks -through $eco_nets -path_delay min_max -corner SS -format full_clock_expanded -digits 1 \
-    > $build_dir/rehearsal_paths_SS.rpt
+puts [exec grep {^rehearsal: } $log]

@@ -53,7 +53,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
 ECO_START := $(BUILD)/nbic_top/final.odb
 
 $(ECO_DIR)/rehearsal.hash: FORCE
-	$(call write_hash,eco/rehearsal.tcl eco/rehearsal_cone.v $(ECO_START) \
+	$(call write_hash,eco/rehearsal.tcl eco/rehearsal_route.tcl eco/rehearsal_cone.v $(ECO_START) \
 	    $(call finish_inputs,nbic_top),)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/rehearsal.hash | $(ECO_START)
