@@ -19,12 +19,13 @@ gds   = "$build/nbic_top_eco/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The fix rewires spare cells and routes on M1 to M7 only. The spare flop
-# that holds the header error flag joins the clk_core tree as a new sink.
+# The fix rewires spare cells and routes on M1 to M7 only, so the layers
+# above stay as they are. The spare flop that holds the header error flag
+# joins the clk_core tree as a new sink.
 [frozen]
 start  = "$build/nbic_top/final.odb"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
 except = ["spare_*_SDFHx1_L_*"]
 reason = "the header error flag is a spare flop, clocked from reply_word[16]'s leaf"
 
