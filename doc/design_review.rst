@@ -253,10 +253,10 @@ caf8f62.
 |       |                                              |          | checks, and three of its checks      |                          | the first flag read              |
 |       |                                              |          | expect bit 16.                       |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C12   | An ECO configuration that shares nbic_top's  | medium   | The rehearsal has its own file and   | signoff lock, make bench | fixed: the lock check passes     |
-|       | name would share its output folder, pending  |          | name, signoff/nbic_top_eco.toml,     | (nbic_top_eco.bench)     | with nbic_top_eco, and its bench |
-|       | rows and record rows.                        |          | which includes nbic_top's locked     |                          | run writes a folder of its own;  |
-|       |                                              |          | limits.                              |                          | its whole sign-off has not run   |
+| C12   | An ECO configuration that shares nbic_top's  | medium   | The rehearsal has its own file and   | signoff lock, run E1x    | fixed: the lock check passes     |
+|       | name would share its output folder, pending  |          | name, signoff/nbic_top_eco.toml,     |                          | with nbic_top_eco, and E1x's     |
+|       | rows and record rows.                        |          | which includes nbic_top's locked     |                          | sign-off run writes              |
+|       |                                              |          | limits.                              |                          | build/signoff/nbic_top_eco       |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
 | C13   | If the spares are not released, the          | medium   | make rehearsal-signoff with          | make rehearsal-signoff   | open: not run that way           |
 |       | rehearsal has no database to start from.     |          | SPARE_CELLS=1 and a build folder of  | BUILD=build/spares       |                                  |
@@ -268,10 +268,9 @@ caf8f62.
 |       | repair, setup repair, offset moves and leaf  |          | every other cell locked, ahead of    | T18's groute.odb)        | cell of it moved                 |
 |       | splits.                                      |          | the detailed route.                  |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C15   | OpenROAD refuses to connect or disconnect a  | medium   | The rehearsal clears dont_touch on   | run E1x (rehearsal log,  | open: E1x took 16 spares and     |
+| C15   | OpenROAD refuses to connect or disconnect a  | medium   | The rehearsal clears dont_touch on   | run E1x (rehearsal log,  | fixed: E1x took 16 spares and    |
 |       | pin of a dont_touch spare (ODB-0369,         |          | the spares that it takes and no      | frozen check)            | cleared dont_touch on those      |
-|       | ODB-0370), and a [frozen] except that        |          | other. The except entry names the    |                          | alone, and ran to the detailed   |
-|       | matches nothing fails.                       |          | spare flop pattern, which the taken  |                          | route, which stopped with        |
-|       |                                              |          | flop matches.                        |                          | DRT-1231; the frozen check has   |
-|       |                                              |          |                                      |                          | not run                          |
+|       | ODB-0370), and a [frozen] except that        |          | other. The except entry names the    |                          | alone; the frozen check passes   |
+|       | matches nothing fails.                       |          | spare flop pattern, which the taken  |                          | 12 of 12 items, its except       |
+|       |                                              |          | flop matches.                        |                          | allowing the one new sink        |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+

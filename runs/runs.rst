@@ -63,7 +63,7 @@ T18    nbic_top   sign-off            +17.4         0           +3.9     0      
 P14x   nbic_port  sign-off            +7.7          0           +4.1     0         0      3,621        spares, on T18's build; PASS
 T19x   nbic_top   sign-off            +15.3         0           +4.2     0         0      7,023        spares, on T18's build; OPEN
 c5g    nbic_top   global route        n/a           n/a         n/a      n/a       n/a    n/a          c5 with the GRT-0116 guard
-E1x    nbic_top   detailed route      n/a           n/a         n/a      0 (GR)    n/a    n/a          rehearsal on T19x; DRT-1231
+E1x    nbic_top   sign-off            -6.1          -6          +4.2     0         0      7,023        rehearsal on T19x; FAIL
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
@@ -77,7 +77,7 @@ T17, P11v, P12) and top_tree.rst (T18x with its scratch builds b16m, r05,
 c5 and c4, T18, P13) and spares.rst (P14x, T19x, c5g, E1x). T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
 identical to P9, and T14 and T15 identical to P10; P11 and P12 are identical to P11v. T13's figures are the flow's own at its eco stage, with
 hold at FF in functional mode, T13e's hold is shift output hold at FF,
-and T14's, T15's, T15e's, T16v's, T16's and T17's hold is shift hold at FF; T17x's figures are the tree stage's for its BUFx16f tree with the SLVT mux. The eco rows of b16m and c4 give the eco stage's own figures on the extracted wires (hold at FF), r05 the tree stage's; c5 stopped in its route stage. P13 is identical to P12, and T18's hold is the worse of functional and shift hold at FF, as is T19x's. P14x and T19x reran the route stage and the stages after it on a copy of T18's build, and c5g and E1x stopped where their rows say. The hold figures of T8 to T11e are the worst over both
+and T14's, T15's, T15e's, T16v's, T16's and T17's hold is shift hold at FF; T17x's figures are the tree stage's for its BUFx16f tree with the SLVT mux. The eco rows of b16m and c4 give the eco stage's own figures on the extracted wires (hold at FF), r05 the tree stage's; c5 stopped in its route stage. P13 is identical to P12, and T18's hold is the worse of functional and shift hold at FF, as is T19x's. P14x and T19x reran the route stage and the stages after it on a copy of T18's build, c5g stopped where its row says, and E1x's figures are its own sign-off run's on T19x's database. The hold figures of T8 to T11e are the worst over both
 modes (shift output hold at FF for T8 to T9e, shift input hold at SS for
 T11), and the DRC count of T9 is that of the deck's sampled windows. T10's
 hold figure is the flow's at global route.

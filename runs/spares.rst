@@ -6,7 +6,8 @@ Release 1.6 (run T18) holds no spare cell, so a logic fix after tape-out
 would need new base layers. These scratch runs add spare clusters to both
 levels in the route stage and rehearse one metal-only fix on the routed
 top. They were made on a copy of T18's build folder with the flow of
-revisions 7cc6359 and 1a725b8, and they are not a clean make signoff:
+revision 7cc6359 and, for E1x, the rehearsal scripts of revisions 567e14a
+and 2cf5531, and they are not a clean make signoff:
 release 1.7 needs one. P14x reran the partition's route, eco and finish
 stages. T19x reran the top's route stage, then its eco and finish stages,
 on T18's partition views. E1x is the rehearsal on T19x's final database.
@@ -156,10 +157,10 @@ E1x ran eco/rehearsal.tcl on T19x's final database. The patched RTL's
 synthesis (the flow's own script on build/nbic_top_eco/src) gives 41,252
 cells and names the new register u_core_regs.header_error_flag, with
 rdata[16] under its released name. Yosys mapped the flag's logic onto 15
-spare gates (five inverters, four NAND2, four NOR2 and two AOI21), and
-the script took them and one spare flop from the clusters nearest the
-registers, 24, 32 and 33, 16 spares in all. The cut is found by the script
-as the one load of rdata[16]'s QN net on the way to reply_word[16]:
+spare gates (five inverters, four NAND2, four NOR2 and two AOI21), and the
+script took them and one spare flop from the clusters nearest the
+registers, 24, 32 and 33, 16 spares in all. The script finds the cut as the
+one load of rdata[16]'s QN net on the way to reply_word[16]:
 
 ::
 
@@ -169,22 +170,25 @@ as the one load of rdata[16]'s QN net on the way to reply_word[16]:
     rehearsal: before, FF min slack 23.5 ps at u_core_regs.set_distance[22]$_SDFFE_PN0P_/SI
     rehearsal: 16 spares taken, 32 nets rerouted
 
-The incremental global route of the 32 nets passed, but the detailed route
-stopped in its first iteration, at 10%, on a pin that the fix does not
-touch:
+6.1 The detailed route
+----------------------
+
+The incremental global route of the 32 nets passed, but the first detailed
+route stopped in its first iteration, at 10%, on a pin that the fix does
+not touch:
 
 ::
 
     [ERROR DRT-1231] Pin g_engine\[0\].u_goertzel.stream_hold_1\[24\]$_DFFE_PP_/SE does not have access point
 
-The register stands about 1.5 um east of spare cluster 25. The attempts and
-the tests that followed are listed below. Each test ran the detailed router
-on a database in a session of its own, with the route stage's layers.
+The attempts and tests that followed are listed below. Each test ran the
+detailed router on a database in a session of its own, with the route
+stage's layers.
 
 =============================================  ===================================================
 Attempt or test                                Result
 =============================================  ===================================================
-rehearsal, as committed                        DRT-1231 on that SE pin, at 10% of iteration 0
+rehearsal, first script                        DRT-1231 on that SE pin, at 10% of iteration 0
 rehearsal with the fill removed first          the same
 rehearsal with -no_pin_access                  DRT-0215 and DRT-0218 on 65 nets, then a crash
 T19x's final database, unchanged               DRT-1231 on the same pin
@@ -195,30 +199,114 @@ T19x's route database, spares PLACED           DRT-1231 on the same pin
 T19x's route database, tie nets' wires cut     DRT-1231 on the same pin
 T18's route database (no spares), unchanged    no DRT-1231 by 20% of iteration 0; stopped there
 T18's groute.odb with spares, unrouted         no DRT-1231 by 30% of iteration 0; stopped there
+T19x's route database, the SE net's wires cut  passed that pin, then DRT-1231 at the SE pin of
+                                               g_engine[1].u_goertzel.power_pair[85] at 50%
 =============================================  ===================================================
 
-A second detailed route of the top therefore fails on a routed database
-with spares, and passes far enough on a routed one without them and on an
-unrouted one with them. The fix itself is not the cause, and neither are
-the fill, the spares' dont_touch and FIRM status or their tie nets' wires.
-Which property of a routed database with spares stops the pin access of
-that register was not traced. E1x wrote no fixed
-database, so the fix's new paths were not timed after routing and the
-rehearsal's sign-off (signoff/nbic_top_eco.toml) and its targets did not
-run. Its bench did: the patched bench passes all twelve runs (make bench),
-and on the released RTL its config run fails at the first flag read
-(make rehearsal-bench-bad):
+The router raises DRT-1231 when none of a pin's access points lies inside
+the worker that holds its net, and here it does so only for nets with
+wires (its incremental mode). The SE pin of SDFHx1 has a long M2 shape,
+which crosses the boundaries of the router's 7-gcell workers. Why it
+happens on the routed top with spares and not on T18's was not traced.
+The rehearsal therefore routes every scan enable net again with the fix
+(359 nets), and it repeats the route with any further net that stops the
+router, at most four times. With that, the route passed on its first
+attempt:
 
 ::
 
-    fail run/test=config: BENCH FAIL read core 0e gives 00000005, expected 00010005 (mask ffffffff) (test config, core cycle 21872, 20582.0 ns)
+    rehearsal: 359 scan enable nets rerouted
+    [INFO DRT-0199]   Number of violations = 4280.
+    [INFO DRT-0199]   Number of violations = 815.
+    [INFO DRT-0199]   Number of violations = 472.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    rehearsal: detailed route 2067 s
 
+6.2 Timing and sign-off
+-----------------------
+
+The paths through the fix's nets meet setup and hold on the extracted
+wires:
+
+::
+
+    rehearsal: SS max slack 326.5 ps at u_cfg_engine.reply_word[16]$_SDFFE_PN0P_/D
+    rehearsal: FF min slack 22.9 ps at spare_32_SDFHx1_L_0/D
+    rehearsal: SS min slack 63.0 ps at spare_32_SDFHx1_L_0/D
+    rehearsal: FF max slack 616.6 ps at u_cfg_engine.reply_word[16]$_SDFFE_PN0P_/D
+
+But the fix loads a register output on a critical path. It takes
+request_address[7] from the register's own QN, which drives four loads at
+112 ps of slew, and the extra spare input and its wire to cluster 24 slow
+the path from that register to port agent 7's state register. The finish
+stage reads:
+
+=============================  ============  ============
+Figure                         T19x          E1x
+=============================  ============  ============
+setup, SS (finish stage)       +15.3 ps      -6.1 ps
+hold, SS (finish stage)        +24.3 ps      +24.1 ps
+hold, FF (finish stage)        +4.2 ps       +4.2 ps
+clk_core insertion, SS         341.3 ps      342.0 ps
+clk_core skew, SS              61.3 ps       61.9 ps
+clk_core sinks                 5,827         5,828
+=============================  ============  ============
+
+The rehearsal's own sign-off run (signoff/nbic_top_eco.toml, output
+build/signoff/nbic_top_eco) reads the same miss:
+
+::
+
+    FAIL  slack        41 of 42 items passed, 132 s
+            fail setup/func/SS: -0.006087 ns (at least 0), u_cfg_engine.request_address[7]$_DFFE_PP_/QN to g_port[7].u_agent.state[0]$_SDFFE_PN0P_/D; 1 of 15006 endpoints miss, by 0.006087 ns in all
+
+Equivalence passes against the patched RTL's synthesis (6 of 6 items),
+so the layout implements the patch, and so does the patched bench on the
+final netlist. make rehearsal-targets passes, clk_core insertion 342.0 ps
+and skew 61.9 ps at SS with the spare flop as the 5,828th sink.
+The first frozen table listed M1 to M7 as the layers to keep, the reverse
+of what the key means (the layers that must stay unchanged), so the whole
+run's frozen check failed on those 13 layers, with 4 to 428 changes on
+each (M2 the most, V6 the fewest). With the table corrected to V7, M8, V8,
+M9 and V9, the frozen check alone (build/signoff/nbic_top_eco.frozen)
+passes:
+
+::
+
+    PASS  frozen       12 of 12 items passed, 111 s
+            note: clock_tree: frozen.except allows 1 changes
+
+Its figures are 0 cells added, removed, resized and moved, and 431 nets
+rerouted: the 32 of the fix, the 359 scan enable nets, and 40 that the
+router moved beside them. Base layers, ports, pin shapes, pin order and
+outline are unchanged, and the clock tree's only change is the spare flop
+as a sink. 
+
+The whole sign-off run of the rehearsal ended as follows. DRC, LVS, IR
+drop, the bench on the final netlist, equivalence, levels and 20 more
+checks passed. Mutants fails as the release's does (25 of 30, the same
+survivors), frozen failed with the first table, slack fails on the setup
+miss above, and record fails because runs/signoff.csv holds no row for
+nbic_top_eco yet, which only a release build should write.
+
+::
+
+    SIGNOFF FAIL nbic_top_eco (not signed off): 27 passed; failed: mutants, frozen, slack, record; not applicable: antenna, rebuilt, faults
+
+The slack and mutants rows now stand in signoff/pending under
+nbic_top_eco. The rehearsal is not signed off.
+
+The fix for the miss is in the spares themselves: each register input of
+the cone can be taken through a spare buffer beside its register, which
+adds one small load to the register's net. That has not been run.
 
 7 Not run
 =========
 
-The rehearsal's detailed route is the open item: until it passes, make
-signoff at this revision ends with the rehearsal failed. Release 1.7 needs
+The rehearsal is the open item: its sign-off fails on the setup miss of
+section 6.2, so make signoff at this revision ends with it failed. Release 1.7 needs
 a make signoff from a clean checkout with an empty build folder, which has
 not run. The scratch runs rebuilt only the stages from
 the route stage on, and T19x was built on T18's partition views rather

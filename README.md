@@ -82,10 +82,14 @@ stands and the figures below are T18's.
 In the scratch runs both levels with spares end as T18 does: the
 partition in SIGNOFF PASS (28 checks) and the top in SIGNOFF OPEN on the
 mutants' tool row alone (29 checks passed), with every target met. The
-rehearsal does not yet route: its logic maps onto 16 spare cells and its
-32 nets pass global route, but the detailed router stops with DRT-1231
-on the routed top with spares, with or without the fix, so the
-rehearsal has no sign-off verdict.
+rehearsal (run E1x) maps onto 16 spare cells and routes, and equivalence
+proves it against the patched RTL, but its sign-off fails on one setup
+path (-6.1 ps at SS), which the fix slows by loading an address
+register's output. Its whole sign-off run ends in "SIGNOFF FAIL
+nbic_top_eco (not signed off): 27 passed; failed: mutants, frozen,
+slack, record", the frozen check with a first table that has since been
+corrected (alone it now passes 12 of 12 items), so the rehearsal is not
+signed off.
 
 ## Targets and results
 
@@ -185,6 +189,9 @@ In short:
   failed: mutants", since nothing may be open at a release and the
   mutants' tool row is (the record "Runs T18x and T18: the fourth clk_core
   distribution", section 8).
+- The metal-fix rehearsal (run E1x, on a scratch top) is not signed
+  off: its sign-off misses setup by 6.1 ps at SS on a path that the fix
+  loads (signoff/pending, nbic_top_eco:slack).
 - Release 1.6 is the build of revision a1e5b81. Later revisions add the
   spare cells, the route stage's guard of the offset correction and the
   metal-fix rehearsal, which no clean make signoff has built yet.
