@@ -74,6 +74,27 @@ puts "rehearsal: cone of [llength $gates] gates"
 # ----------------------------------------------------------------------------
 # Existing nets the cone reads
 # ----------------------------------------------------------------------------
+# Timing of the release, on its extracted wires
+foreach corner $corners {
+    read_spef -corner $corner [file join [file dirname $stage_input] $design.spef]
+}
+proc timing_net {net} {
+    return [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+}
+proc setup_slack {net} {
+    set path [find_timing_paths -through [timing_net $net] -path_delay max -corner SS -group_path_count 1]
+    if {$path eq ""} {
+        return ""
+    }
+    return [get_property $path slack]
+}
+
+# A register's QN net may drive buffers that placement or hold repair put
+# there, each a copy of the same value. The cone reads the copy with the
+# most setup slack at SS; a copy without a timed path is passed over, since
+# its paths are not known. On T19x, request_address[7]'s QN has 36.7 ps and
+# its hold buffer's copy 693.2 ps (run E2g). Tapped directly, the QN lost
+# 42.8 ps to the fix's wire and failed sign-off by 6.1 ps (run E1x).
 set register_pins [dict create \
     write_n        {u_cfg_engine.request_write$_DFFE_PP_ QN} \
     error_seen_n   {u_core_regs.header_error_seen$_SDFF_PN0_ QN} \
@@ -82,10 +103,37 @@ for {set bit 0} {$bit < 8} {incr bit} {
     dict set register_pins address_n\[$bit\] [list u_cfg_engine.request_address\[$bit\]\$_DFFE_PP_ QN]
 }
 set sources [dict create]
+set taps [open $build_dir/rehearsal_taps.txt w]
 dict for {port entry} $register_pins {
     lassign $entry inst_name pin
-    dict set sources $port [[[find_inst $inst_name] findITerm $pin] getNet]
+    set net [[[find_inst $inst_name] findITerm $pin] getNet]
+    set best $net
+    set best_slack [setup_slack $net]
+    if {$best_slack eq ""} {
+        error "rehearsal: no timed path through [$net getName], the QN of $inst_name"
+    }
+    set line [format "%-16s %-44s QN %-8s %8.1f" $port $inst_name [$net getName] $best_slack]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set copy [[$inst findITerm Y] getNet]
+        if {$copy eq "NULL"} continue
+        set slack [setup_slack $copy]
+        if {$slack eq ""} {
+            append line [format "  %s %s untimed" [$inst getName] [$copy getName]]
+            continue
+        }
+        append line [format "  %s %s %.1f" [$inst getName] [$copy getName] $slack]
+        if {$slack > $best_slack} {
+            set best $copy
+            set best_slack $slack
+        }
+    }
+    puts $taps "$line  -> [$best getName]"
+    puts "rehearsal: $port reads [$best getName], [format %.1f $best_slack] ps setup slack at SS"
+    dict set sources $port $best
 }
+close $taps
 
 # The cut: rdata[16]'s QN at the one gate on its way to reply_word[16].
 # Its other loads (the register's own hold and the scan chain) keep it.
@@ -122,11 +170,8 @@ set cut_pin [lindex $cut_pins 0]
 dict set sources read_data_n $cut_net
 puts "rehearsal: cut [[$cut_pin getInst] getName]/[[$cut_pin getMTerm] getName] from [$cut_net getName]"
 
-# Paths through the cut net before the fix, on the release's extracted wires
-foreach corner $corners {
-    read_spef -corner $corner [file join [file dirname $stage_input] $design.spef]
-}
-set cut_timing_net [get_nets [string map {[ \\[ ] \\]} [$cut_net getName]]]
+# Paths through the cut net before the fix
+set cut_timing_net [timing_net $cut_net]
 foreach {corner delay} {SS max FF min} {
     set path [find_timing_paths -through $cut_timing_net -path_delay $delay -corner $corner -group_path_count 1]
     puts [format "rehearsal: before, %s %s slack %.1f ps at %s" $corner $delay [get_property $path slack] \
@@ -136,33 +181,32 @@ foreach {corner delay} {SS max FF min} {
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
-# Each gate takes the free spare of its kind nearest the middle of the
-# registers that the cone joins.
-set sum_x 0
-set sum_y 0
-set ends [list $read_register $reply_register [$cut_pin getInst]]
-dict for {port entry} $register_pins {
-    lappend ends [find_inst [lindex $entry 0]]
-}
-foreach inst $ends {
-    lassign [inst_center $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set target_x [expr {$sum_x / [llength $ends]}]
-set target_y [expr {$sum_y / [llength $ends]}]
-
+# The spare flop goes nearest the registers whose values set it and the gate
+# that reads it; then each gate, in order from the inputs, takes the free
+# spare of its kind nearest the mean of the cells that drive its inputs and
+# of the cell that its output feeds, if that is fixed. Placed at the middle
+# of all the cone's registers instead, the gates that read the address lay
+# up to 42 um from their registers (run E1x).
 set free [dict create]
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     dict lappend free [[$inst getMaster] getName] $inst
 }
 
-proc take_spare {master_name} {
-    global free target_x target_y
+proc take_spare {master_name points} {
+    global free
     if {![dict exists $free $master_name] || [llength [dict get $free $master_name]] == 0} {
         error "rehearsal: no free spare $master_name"
     }
+    set target_x 0
+    set target_y 0
+    foreach point $points {
+        lassign $point x y
+        incr target_x $x
+        incr target_y $y
+    }
+    set target_x [expr {$target_x / [llength $points]}]
+    set target_y [expr {$target_y / [llength $points]}]
     set best ""
     set best_distance 0
     foreach inst [dict get $free $master_name] {
@@ -177,15 +221,71 @@ proc take_spare {master_name} {
     return $best
 }
 
-set flop [take_spare SDFHx1_ASAP7_75t_L]
+proc resolve {signal} {
+    global aliases
+    while {[dict exists $aliases $signal]} {
+        set signal [dict get $aliases $signal]
+    }
+    return $signal
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "rehearsal: [$net getName] has no driver"
+}
+
+# Where each signal is driven, and where the cone's outputs go
+set positions [dict create]
+dict for {port net} $sources {
+    dict set positions $port [inst_center [net_driver $net]]
+}
+set flop [take_spare SDFHx1_ASAP7_75t_L [list \
+    [dict get $positions error_seen_n] [dict get $positions reset_stable_n] [inst_center [$cut_pin getInst]]]]
+dict set positions flag_n [inst_center $flop]
+set sinks [dict create \
+    [resolve flag_next]         [inst_center $flop] \
+    [resolve read_data_fixed_n] [inst_center [$cut_pin getInst]]]
+
 set clock_net [[$reply_register findITerm CLK] getNet]
 set used [list $flop]
 set placed_gates {}
-foreach gate $gates {
-    lassign $gate type connections
-    set spare [take_spare [lindex [dict get $gate_kinds $type] 0]]
-    lappend used $spare
-    lappend placed_gates [list $spare $type $connections]
+set waiting $gates
+while {[llength $waiting] > 0} {
+    set still {}
+    foreach gate $waiting {
+        lassign $gate type connections
+        set points {}
+        set ready 1
+        dict for {port signal} $connections {
+            set signal [resolve $signal]
+            if {$port eq "Y"} {
+                set output $signal
+                if {[dict exists $sinks $signal]} {
+                    lappend points [dict get $sinks $signal]
+                }
+            } elseif {[dict exists $positions $signal]} {
+                lappend points [dict get $positions $signal]
+            } else {
+                set ready 0
+            }
+        }
+        if {!$ready} {
+            lappend still $gate
+            continue
+        }
+        set spare [take_spare [lindex [dict get $gate_kinds $type] 0] $points]
+        dict set positions $output [inst_center $spare]
+        lappend used $spare
+        lappend placed_gates [list $spare $type $connections]
+    }
+    if {[llength $still] == [llength $waiting]} {
+        error "rehearsal: [llength $still] cone gates read signals that no gate drives"
+    }
+    set waiting $still
 }
 
 # ----------------------------------------------------------------------------

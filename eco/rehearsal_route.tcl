@@ -63,6 +63,14 @@ foreach {corner delay} {SS max FF min SS min FF max} {
     puts $paths [format "%-3s %-3s %8.1f ps  %s" $corner $delay $slack [get_full_name [get_property $path endpoint]]]
     puts [format "rehearsal: %s %s slack %.1f ps at %s" $corner $delay $slack [get_full_name [get_property $path endpoint]]]
 }
+# The whole design, since the fix also loads nets of the release
+foreach {corner delay} {SS max FF min} {
+    set path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+    puts $paths [format "%-3s %-3s %8.1f ps  %s (design)" $corner $delay [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    puts [format "rehearsal: design %s %s slack %.1f ps at %s" $corner $delay [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
 close $paths
 report_checks -through $eco_nets -path_delay min_max -corner FF -format full_clock_expanded -digits 1 \
     > $build_dir/rehearsal_paths_FF.rpt
