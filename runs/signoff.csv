@@ -13,16 +13,16 @@ nbic_port,synth_cells,25295
 nbic_port,timed_endpoints,8194
 nbic_port,wire_length_um,112196
 nbic_top,bench_sweep_cycles,1.31094e+06
-nbic_top,cell_area_um2,6886.35
+nbic_top,cell_area_um2,7022.54
 nbic_top,core_area_um2,123638
 nbic_top,die_area_um2,125204
 nbic_top,excepted_endpoints,2488
 nbic_top,exceptions,14
-nbic_top,hold_slack_ns,0.001238
+nbic_top,hold_slack_ns,0.004157
 nbic_top,max_delays_ns,0.941
 nbic_top,period_ns,0.941
-nbic_top,power_mw,272.8
-nbic_top,setup_slack_ns,0.01504
-nbic_top,synth_cells,41017
+nbic_top,power_mw,272.796
+nbic_top,setup_slack_ns,0.015256
+nbic_top,synth_cells,41108
 nbic_top,timed_endpoints,30816
-nbic_top,wire_length_um,552309
+nbic_top,wire_length_um,552734
