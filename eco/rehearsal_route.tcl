@@ -65,7 +65,7 @@ foreach {corner delay} {SS max FF min SS min FF max} {
 }
 # The whole design, since the fix also loads nets of the release
 foreach {corner delay} {SS max FF min} {
-    set path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
     puts $paths [format "%-3s %-3s %8.1f ps  %s (design)" $corner $delay [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
     puts [format "rehearsal: design %s %s slack %.1f ps at %s" $corner $delay [get_property $path slack] \
