@@ -18,7 +18,7 @@ documents were checked against the built design, and C4 and C5 in the
 sign-off reports of run T9. C6 to C10 were found in a check of the plan for
 the fourth design of the clk_core distribution, before it was built, and
 C11 to C15 in a check of the plan for spare cells and the metal-fix
-rehearsal.
+rehearsal. C16 was found in run T20, the make signoff with spares.
 
 The findings are listed below. A test is named by its testbench and test
 name (nbic_top_tb selects a test with +test=NAME), and a run by its name in
@@ -253,24 +253,32 @@ caf8f62.
 |       |                                              |          | checks, and three of its checks      |                          | the first flag read              |
 |       |                                              |          | expect bit 16.                       |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C12   | An ECO configuration that shares nbic_top's  | medium   | The rehearsal has its own file and   | signoff lock, run E1x    | fixed: the lock check passes     |
-|       | name would share its output folder, pending  |          | name, signoff/nbic_top_eco.toml,     |                          | with nbic_top_eco, and E1x's     |
-|       | rows and record rows.                        |          | which includes nbic_top's locked     |                          | sign-off run writes              |
-|       |                                              |          | limits.                              |                          | build/signoff/nbic_top_eco       |
+| C12   | An ECO configuration that shares nbic_top's  | medium   | The rehearsal has its own file and   | signoff lock, runs E1x   | fixed: the lock check passes     |
+|       | name would share its output folder, pending  |          | name, signoff/nbic_top_eco.toml,     | and E2x                  | with nbic_top_eco, its sign-off  |
+|       | rows and record rows.                        |          | which includes nbic_top's locked     |                          | runs write                       |
+|       |                                              |          | limits.                              |                          | build/signoff/nbic_top_eco, and  |
+|       |                                              |          |                                      |                          | its pending and record rows are  |
+|       |                                              |          |                                      |                          | its own                          |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C13   | If the spares are not released, the          | medium   | make rehearsal-signoff with          | make rehearsal-signoff   | open: not run that way           |
-|       | rehearsal has no database to start from.     |          | SPARE_CELLS=1 and a build folder of  | BUILD=build/spares       |                                  |
-|       |                                              |          | its own builds both levels with      | SPARE_CELLS=1            |                                  |
-|       |                                              |          | spares and the rehearsal on them.    |                          |                                  |
+| C13   | If the spares are not released, the          | medium   | make rehearsal-signoff with          | make rehearsal-signoff   | open: not run that way; the      |
+|       | rehearsal has no database to start from.     |          | SPARE_CELLS=1 and a build folder of  | BUILD=build/spares       | spares are not released (run     |
+|       |                                              |          | its own builds both levels with      | SPARE_CELLS=1            | T20), and the rehearsal ran on   |
+|       |                                              |          | spares and the rehearsal on them.    |                          | the scratch top T19x (E2x)       |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C14   | Spares inserted after the tree stage would   | high     | The route stage inserts the spares   | runs P14x and T19x       | fixed: groute.odb is T18's bit   |
-|       | be worked around by the route stage's hold   |          | after it writes groute.odb, with     | (cells moved against     | for bit at both levels, and no   |
-|       | repair, setup repair, offset moves and leaf  |          | every other cell locked, ahead of    | T18's groute.odb)        | cell of it moved                 |
-|       | splits.                                      |          | the detailed route.                  |                          |                                  |
+| C14   | Spares inserted after the tree stage would   | high     | The route stage inserts the spares   | runs P14x, T19x and T20  | fixed: in P14x and T19x          |
+|       | be worked around by the route stage's hold   |          | after it writes groute.odb, with     | (cells moved against     | groute.odb is T18's bit for bit, |
+|       | repair, setup repair, offset moves and leaf  |          | every other cell locked, ahead of    | groute.odb)              | and in all three no cell moves   |
+|       | splits.                                      |          | the detailed route.                  |                          | from groute.odb to the final     |
+|       |                                              |          |                                      |                          | database                         |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C15   | OpenROAD refuses to connect or disconnect a  | medium   | The rehearsal clears dont_touch on   | run E1x (rehearsal log,  | fixed: E1x took 16 spares and    |
-|       | pin of a dont_touch spare (ODB-0369,         |          | the spares that it takes and no      | frozen check)            | cleared dont_touch on those      |
-|       | ODB-0370), and a [frozen] except that        |          | other. The except entry names the    |                          | alone; the frozen check passes   |
-|       | matches nothing fails.                       |          | spare flop pattern, which the taken  |                          | 12 of 12 items, its except       |
-|       |                                              |          | flop matches.                        |                          | allowing the one new sink        |
+| C15   | OpenROAD refuses to connect or disconnect a  | medium   | The rehearsal clears dont_touch on   | runs E1x and E2x         | fixed: E1x and E2x took 16       |
+|       | pin of a dont_touch spare (ODB-0369,         |          | the spares that it takes and no      | (rehearsal log, frozen   | spares each and cleared          |
+|       | ODB-0370), and a [frozen] except that        |          | other. The except entry names the    | check)                   | dont_touch on those alone; the   |
+|       | matches nothing fails.                       |          | spare flop pattern, which the taken  |                          | frozen check passes 12 of 12     |
+|       |                                              |          | flop matches.                        |                          | items, its except allowing the   |
+|       |                                              |          |                                      |                          | one new sink                     |
++-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
+| C16   | The partition's spares change its views, so  | high     | None yet. The release needs its own  | run T20 (make targets)   | open: T20 misses 2 of 26         |
+|       | the top is placed anew and may miss targets  |          | clean make signoff, judged against   |                          | scheduled offsets, so the spares |
+|       | that T18's placement met.                    |          | T18 on every target.                 |                          | are not released                 |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+

@@ -764,18 +764,16 @@ each level are listed below.
 =================================  ==============  ==============
 Figure                             nbic_port       nbic_top
 =================================  ==============  ==============
-clusters                           8               79
-spare cells                        112             1,106
-spare area                         12.0 um2        118.6 um2
+clusters                           8               80
+spare cells                        112             1,120
+spare area                         12.0 um2        120.1 um2
 utilization, without spares        57.8%           n/a
 utilization, with spares           58.0%           n/a
-farthest cell from a cluster       25.4 um         31.3 um
+farthest cell from a cluster       25.4 um         31.6 um
 =================================  ==============  ==============
 
-The figures come from the scratch runs P14x and T19x, which reran the
-route stage and the stages after it on a copy of release 1.6's build
-(record "Runs P14x, T19x and E1x: spare cells and the metal-fix
-rehearsal"). Release 1.6 itself holds no spare cell. The top has no
+The figures are those of release 1.7, run T20 (record "Runs P15, T20 and
+E2: release 1.7 with spares"). The top has no
 utilization target, since its core holds the partitions and the macros.
 In the top the clusters stand in the clk_core logic around the keep-out,
 beside the macros, in the channels and along the I/O registers at the
@@ -801,23 +799,28 @@ rehearsal of the greylock-nbic Specification, section 12.
    proves the fixed layout against this netlist.
 2. The logic of the fix is written as a small module of the layout's
    existing nets (eco/rehearsal_cone.v), with every register input taken
-   from its QN. Yosys maps it onto the spare kinds: inverters, NAND2,
-   NOR2, AOI21 and OAI21.
-3. Each gate takes the free spare of its kind nearest the registers that the
-   fix joins, and the new flop is clocked from the leaf of the register
-   that reads it. OpenROAD connects no pin of a dont_touch instance, so the
-   spares taken lose that property first. The cut pin is moved from its
-   net to the fix's output.
-4. Every net whose pins change loses its wires, gets new guides from an
+   inverted, since the flops give QN only. Yosys maps it onto the spare
+   kinds: inverters, NAND2, NOR2, AOI21 and OAI21.
+3. Each register is read through the copy of its value with the most
+   setup slack at SS, its QN net or the output of a buffer that the QN
+   drives. A register on a critical path then keeps its own net's load.
+4. The new flop takes the spare nearest the registers that set it, and
+   each gate, in order from the inputs, the free spare of its kind nearest
+   the cells that drive it and the fixed cell that it feeds. The flop is
+   clocked from the leaf of the register that reads it. OpenROAD connects
+   no pin of a dont_touch instance, so the spares taken lose that property
+   first. The cut pin is moved from its net to the fix's output.
+5. Every net whose pins change loses its wires, gets new guides from an
    incremental global route and is routed again by the detailed router on
    M1 to M7. The router may also move neighbouring wires on these layers.
    On the routed top with spares, the router's first iteration stops at
    some SE pins of untouched flops (DRT-1231), so every scan enable net is
    routed again with the fix, and a net that still stops the router is
    added and the route repeated, at most four times.
-5. The paths through the fix are timed on the extracted wires, setup at SS
-   and hold at FF. A hold miss would take a spare delay cell.
-6. The finish stage runs on the result as on the release. Filler finds no
+6. The paths through the fix, and the whole design, are timed on the
+   extracted wires, setup at SS and hold at FF. A hold miss would take a
+   spare delay cell.
+7. The finish stage runs on the result as on the release. Filler finds no
    free site, and the stage extracts, reports and writes the GDS.
 
 make rehearsal-signoff then judges the result with its own configuration,
@@ -829,14 +832,15 @@ rehearsal-targets holds the result to the clock and offset targets. make
 signoff runs all of this after the release's own sign-off when the top's
 settings place spares.
 
-The rehearsal has been run on the scratch top T19x (record "Runs P14x,
-T19x and E1x: spare cells and the metal-fix rehearsal", section 6). Yosys
-mapped its logic onto 15 spare gates, the script took them and one spare
-flop from three clusters beside the configuration registers, and the 32
-changed nets and the 359 scan enable nets were routed again in 2,067 s.
-Equivalence proves the result against the patched RTL, the new paths meet
-setup and hold on the extracted wires, and the clock targets pass with the
-spare flop as a new sink. Its sign-off fails on one setup path, by 6.1 ps
-at SS, because the fix takes an address bit from its register's own output
-and slows that register's critical path. A register input of a fix should
-therefore be taken through a spare buffer beside its register.
+The rehearsal has been run on the scratch top T19x (run E2x) and on T20
+(run E2), the make signoff of the spares build (record "Runs P15, T20 and
+E2: release 1.7 with spares", sections 3 and 4). Yosys maps its logic
+onto 15 spare gates, and the script takes them and one spare flop from
+four clusters beside the configuration registers. On T19x equivalence
+proves the result against the patched RTL, and its sign-off passes every
+timing item with the design's own worst setup (+15.3 ps at SS) and hold
+(+4.2 ps at FF). On T20 the design misses setup by 0.5 ps at SS through
+an address register whose one buffer copy lies on the same critical path,
+so the fix loads the register's own output. A register on a critical path
+with no spare copy of its value needs an inverted copy, with the fix's input taken the other way,
+or a spare buffer placed for it.

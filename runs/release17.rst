@@ -1,0 +1,233 @@
+=============================================
+Runs P15, T20 and E2: release 1.7 with spares
+=============================================
+
+Run T20 was to be release 1.7, the first build with spare cells at both
+levels, released if it was no worse than T18. It is a make signoff in a
+clean clone with an empty build folder. It started
+at revision 10554b9, and the clone was brought forward to revision 554da48
+while it ran, each time before any stage had read a changed file: the
+rehearsal scripts (at 01:41, during the partition's placement, and at
+04:37, during the top's sign-off run), runs/signoff.csv (at 02:53, during
+the top's route) and signoff/pending's rehearsal row (at 04:47). The flow
+of both levels is that of 10554b9. The rehearsal was redone by hand at
+revision 7fb45d3 (section 4), whose later commits change only
+runs/signoff.csv and signoff/pending. P15 is the partition of that run and E2
+its metal-fix rehearsal. E2g and E2x are scratch runs of the rehearsal's
+new scripts on T19x (record "Runs P14x, T19x and E1x: spare cells and the
+metal-fix rehearsal").
+
+1 The partition
+===============
+
+P15's final database is P14x's byte for byte, and its sign-off run ends
+in "SIGNOFF PASS nbic_port: 27 passed". The lock check had nothing to
+compare with in the clone, so it was not applicable, which is the one
+check fewer than in P14x.
+
+2 The top
+=========
+
+The partition's spares change its views a little (area 3,621.0 against
+3,609.0 um2, timing arcs about 1 ps faster, some pin capacitances), so the
+top's timing-driven placement no longer repeats T18's: 37,822 of its
+61,993 cells sit elsewhere in T20's place.odb. Within T20 the spares move
+nothing. From T20's groute.odb to its final database no cell moves, 103
+change threshold in place at the eco stage, and 1,120 spares are added:
+
+::
+
+    spares: 80 clusters, 1120 cells, 120.1 um2, farthest cell 31.6 um from a cluster
+
+T20's sign-off run ends in "SIGNOFF OPEN nbic_top (not signed off): 28
+passed; open: mutants", as T18's did. Its figures against T18's are listed
+below. The sign-off figures are from build/signoff/nbic_top/report.json,
+the targets from make targets.
+
+=============================  ============  ============
+Figure                         T18           T20
+=============================  ============  ============
+checks passed                  28            28
+setup, func, SS                +17.4 ps      +16.3 ps
+hold, func, SS                 +24.8 ps      +24.0 ps
+hold, func, TT                 +15.3 ps      +14.7 ps
+hold, func, FF                 +3.9 ps       +4.3 ps
+hold, shift, SS                +23.4 ps      +6.9 ps
+hold, shift, TT                +15.3 ps      +9.9 ps
+hold, shift, FF                +3.9 ps       +4.3 ps
+clock pin slew, TT             48.9 ps       48.9 ps
+IR drop                        1.3727%       1.3729%
+power                          272.82 mW     272.83 mW
+cell area                      6,903.9 um2   7,000.5 um2
+placed cells                   50,395        51,114
+wire length                    552,170 um    554,302 um
+DRC violations                 0             0
+hold buffer area (targets)     6.7%          6.2%
+clk_core insertion, SS         340.2 ps      337.0 ps
+clk_core skew, SS              61.0 ps       62.3 ps
+offsets within schedule        26 of 26      24 of 26
+=============================  ============  ============
+
+The partition's figures moved as follows: setup +7.7 ps against +9.1 ps,
+hold at FF +4.1 ps against +3.2 ps, clock pin slew 29.5 ps against 27.4
+ps and IR drop 0.273% against 0.270%, with 112 spares, 12.0 um2.
+
+Every sign-off check that T18 passed, T20 passes, and shift hold at SS
+and TT, which moved furthest (by 16.5 ps and 5.4 ps), stays met. The
+shift mode's worst hold is still at FF, where T20 is 0.4 ps better.
+runs/signoff.csv held T19x's figures for the top, renewed with --record
+since the spares raised the cell area by 2.0%, and T20's record check
+passes against them.
+
+But make targets fails on two of the 26 scheduled offsets, which T18 met:
+
+::
+
+    offset u_capbuf1.u_macro/rclk              8.0 ps      -2.1 ps    -60 to -10 ps  FAIL
+    offset u_capbuf4.u_macro/wclk            -79.7 ps     -48.7 ps    -75 to -25 ps  FAIL
+    check_targets: nbic_top, 2 failures
+
+The read clock of capture buffer 1 is driven by clock_offset_16. On T20's
+placement the tree stage's last pass read that buffer 23.7 ps off its
+offset on the same tree net where the pass before had read it 1.7 ps off,
+and it put two delay buffers in front of it:
+
+::
+
+    offsets: clock_offset_16  u_capbuf1.u_macro/rclk     on clknet_3_3_0_clock_trunk_clk_core_1_out        -1.7 ps off
+    offsets: clock_offset_16  u_capbuf1.u_macro/rclk     on clknet_3_3_0_clock_trunk_clk_core_1_out        23.7 ps off
+    offsets: clock_offset_16 on u_capbuf1.u_macro/rclk 30.2 ps early, 2 delay buffers
+
+The route stage's correction leaves a buffer behind delay buffers where it
+is, so the pin ends 43 ps later than its offset of -35 ps. In T18 the last
+pass read -3.8 ps and added none. The write clock of capture buffer 4
+hangs by clock_offset_22 on the clk_rx4 branch, as in T18, and lands 18.2
+ps earlier than T18's (-61.5 ps), 4.7 ps outside its window. Neither is
+fixed here. The miss stands in signoff/pending as offsets, and release 1.6
+stays the release.
+
+3 The rehearsal's slack
+=======================
+
+E1x had missed setup by 6.1 ps at SS because its cone read
+request_address[7]'s own QN, whose only loads lay within 3 um, through a
+spare NAND2 42 um away in cluster 32. The gates had been placed nearest
+the middle of all the cone's registers. Two changes followed, and E2g ran
+them on T19x up to the global route:
+
+- Each register is read through the copy of its value with the most
+  setup slack at SS: its QN net or the output of a buffer that the QN
+  drives (a placement or hold buffer). The script lists the candidates
+  in rehearsal_taps.txt.
+- The spare flop is placed nearest the registers that set it and the gate
+  that reads it, and then each gate, in order from the inputs, takes the
+  free spare nearest the cells that drive it and the fixed cell that it
+  feeds.
+
+On T19x, request_address[7] is then read through its hold buffer's copy,
+with 693.2 ps of slack against its QN's 36.7 ps, and the least slack of
+any copy read is request_address[3]'s QN, 72.2 ps, which has no better
+copy. E2x routed the result on T19x in 2,869 s:
+
+::
+
+    rehearsal: SS max slack 321.1 ps at u_cfg_engine.reply_word[16]$_SDFFE_PN0P_/D
+    rehearsal: FF min slack 26.0 ps at spare_33_SDFHx1_L_0/D
+    rehearsal: design SS max slack 15.3 ps at g_engine[1].u_goertzel.difference[30]$_DFFE_PP_/D
+    rehearsal: design FF min slack 4.2 ps at g_engine[0].u_picker_front.pending[72]$_DFFE_PP_/SI
+
+The design's worst setup and hold are T19x's own. The route stage stopped
+once after the route, at the new design-wide report, whose path search
+returned one path per group; the script now takes the worst of them, and
+the two design lines above came from the same commands on E2x's routed
+database. E2x's whole sign-off run (output in a scratch folder that links T19x's
+levels) passed 28 checks, equivalence against the patched RTL, DRC, LVS,
+IR drop, gatesim and frozen among them, and failed only on rows:
+
+::
+
+    FAIL  slack        42 of 43 items passed, 384 s
+            fail pending/*: nothing fails under the pending row nbic_top_eco:slack: remove the row
+    FAIL  record       10 of 11 items passed, 0 s
+            fail listed: 5 figures are not in runs/signoff.csv (--record writes them): bench_sweep_cycles, excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL nbic_top_eco (not signed off): 28 passed; failed: slack, record; open: mutants; not applicable: antenna, rebuilt, faults
+
+Functional setup is +15.3 ps at SS and hold +4.2 ps at FF, T19x's own
+figures. The frozen check finds 0 cells added, removed, resized or moved
+and 433 nets rerouted. The pending row nbic_top_eco:slack was removed. The
+nbic_top_eco rows of runs/signoff.csv were then written from E2x's build
+with --record for size, placement, routing, power and slack, which leaves
+out the five figures of the bench, constrained and exceptions checks that
+the record check lists above. check_targets on E2x passes,
+clk_core insertion 341.4 ps and skew 61.3 ps with 5,828 sinks.
+
+4 E2: the rehearsal on T20
+==========================
+
+The rehearsal step of T20's make signoff took 16 spares on T20 (clusters
+24, 32, 33 and 35) and read 8 of the 11 registers through buffer copies.
+The least slack read is request_address[3]'s QN, with 26.5 ps and no
+better copy:
+
+::
+
+    rehearsal: address_n[3] reads _03614_, 26.5 ps setup slack at SS
+    rehearsal: 16 spares taken, 33 nets rerouted
+
+Its detailed route was killed by the kernel's out-of-memory handler at
+22.6 GB, in its first iteration, because E2x's sign-off run and a --record
+run on T19x's build ran beside it on the same machine. make signoff went
+on with the own checks, and a second invocation of the same own checks,
+started by hand on T20's build to have their results early, ran at the
+same time. make signoff ended with status 2:
+
+=============================  =====================================================
+make signoff step              Result
+=============================  =====================================================
+nbic_port sign-off             SIGNOFF PASS, 27 passed
+nbic_top sign-off              SIGNOFF OPEN, 28 passed, open: mutants
+rehearsal-signoff              failed: detailed route killed (out of memory)
+targets                        failed: 2 of 26 offsets (section 2)
+rehearsal-bench-bad            failed: "another run is using build/signoff/rehearsal_bench_bad"
+every other own check          passed, flat timing with setup +7.7 ps and hold +3.4 ps
+=============================  =====================================================
+
+The own checks were then run again, one at a time, on T20's build: every
+one passes but targets, which fails on the same two offsets. flat-timing
+and handoff found their outputs made and up to date.
+
+The rehearsal was then run again on T20's build with make
+rehearsal-signoff, nothing else of size running, with 12 router threads.
+It took the same 16 spares and routed in 1,727 s. The fix's own paths
+meet setup and hold, but the design misses setup at SS by 0.5 ps:
+
+::
+
+    rehearsal: 359 scan enable nets rerouted
+    rehearsal: detailed route 1727 s
+    rehearsal: SS max slack 316.4 ps at u_cfg_engine.reply_word[16]$_SDFFE_PN0P_/D
+    rehearsal: FF min slack 23.7 ps at spare_33_SDFHx1_L_0/D
+    rehearsal: design SS max slack -0.5 ps at u_core_regs.set_threshold[12]$_SDFFE_PN1P_/D
+    rehearsal: design FF min slack 4.2 ps at g_engine[0].u_picker_front.pending[76]$_DFFE_PP_/SI
+
+The path starts at request_address[3], whose QN rises in 134.2 ps with
+the fix's inverter 23 um away in cluster 32. The QN's one buffer,
+place4399, lies on the same critical path, so no copy had more slack than
+the QN's 26.5 ps, which were not enough for the fix's wire (on T19x the
+same register had 72.2 ps). The
+miss stands in signoff/pending as nbic_top_eco:slack. Reading an inverted
+copy, with the cone's input taken the other way, or placing a spare
+buffer for the register are the next steps; neither has run.
+
+E2's whole sign-off run had not ended when this record was written.
+
+5 Not run
+=========
+
+The offsets of section 2 were not mended, so no clean make signoff of
+the spares build passes make targets, and the spares are not released.
+The rehearsal with spares switched off in the settings (design review
+C13) has not run. The DRT-1231 stops of the rehearsal's route on a routed
+top with spares were not traced, and the route still reroutes every scan
+enable net. runs/signoff.csv holds T19x's figures for the top and E2x's
+for nbic_top_eco, and the release tables keep T18's.

@@ -66,30 +66,41 @@ clock_tree_design 3 in flow/settings/nbic_top.tcl.
 ## After release 1.6: spare cells and a metal-fix rehearsal
 
 Later revisions place spare cells at both levels (flow setting
-spare_cells 1): one cluster of 13 spares and a tie cell for each 36 um tile with
-standard cells, in free sites, after the route stage's global route, so
-that no cell of the placement moves. They also rehearse a metal-only fix
-on the routed top (eco/): a new register bit, HEADER_ERRORS bit 16,
-mapped onto spare cells, to be signed off with its own configuration,
-signoff/nbic_top_eco.toml. These have been built only in scratch runs on
-a copy of T18's build (the record "Runs P14x, T19x and E1x: spare cells
-and the metal-fix rehearsal"). Release 1.7, which would carry them, needs
-a `make signoff` from a clean checkout, which has not run, so release 1.6
-stands and the figures below are T18's.
+spare_cells 1): one cluster of 13 spares and a tie cell for each 36 um
+tile with standard cells, in free sites, after the route stage's global
+route, so that no cell of the level moves. They also rehearse a metal-only
+fix on the routed top (eco/): a new register bit, HEADER_ERRORS bit 16,
+mapped onto spare cells and signed off with its own configuration,
+signoff/nbic_top_eco.toml. The rehearsal's change never ships.
+
+Run T20, a `make signoff` in a clean clone, started at revision 10554b9
+and brought forward to 554da48 before any stage read a changed file (the
+record "Runs P15, T20 and E2: release 1.7 with spares"), was to be release
+1.7 and is not released, because it misses two targets that T18 meets.
+Its partition ends in SIGNOFF PASS (27 checks) and its top in SIGNOFF
+OPEN on the mutants' tool row alone (28 checks passed, functional setup
++16.3 ps at SS, hold +4.3 ps at FF), as T18's do. But the top's placement
+is a new one, since the partition's views change with its spares, and on
+it 2 of the 26 SRAM clock pins land outside their scheduled offsets
+(signoff/pending, offsets): u_capbuf1.u_macro/rclk at +8.0 ps against
+-60 to -10 ps, and u_capbuf4.u_macro/wclk at -79.7 ps against -75 to -25
+ps. Release 1.6 therefore stands, and the figures below are T18's.
+T20's make signoff ended with status 2. Besides the targets check, its
+rehearsal step was killed for memory by scratch runs beside it, and one
+own check collided with a second invocation of the own checks started by
+hand. Both were redone on T20's build, and every own check but targets
+passes.
 
 ![nbic_top with its spare clusters, run T19x](runs/nbic_top_spares.png)
 
-In the scratch runs both levels with spares end as T18 does: the
-partition in SIGNOFF PASS (28 checks) and the top in SIGNOFF OPEN on the
-mutants' tool row alone (29 checks passed), with every target met. The
-rehearsal (run E1x) maps onto 16 spare cells and routes, and equivalence
-proves it against the patched RTL, but its sign-off fails on one setup
-path (-6.1 ps at SS), which the fix slows by loading an address
-register's output. Its whole sign-off run ends in "SIGNOFF FAIL
-nbic_top_eco (not signed off): 27 passed; failed: mutants, frozen,
-slack, record", the frozen check with a first table that has since been
-corrected (alone it now passes 12 of 12 items), so the rehearsal is not
-signed off.
+The rehearsal reads each register through the copy of its value with the
+most setup slack and places each spare gate near the cells that drive it.
+On the scratch top T19x (run E2x) it takes 16 spares and routes, and its
+sign-off passes every timing item, with setup +15.3 ps at SS and hold
++4.2 ps at FF, equivalence, DRC, LVS and frozen among 28 passed checks.
+On T20 (run E2) the design misses setup by 0.5 ps at SS, through an
+address register whose one buffered copy lies on the same critical path
+(signoff/pending, nbic_top_eco:slack). The rehearsal is not signed off.
 
 ## Targets and results
 
@@ -189,9 +200,15 @@ In short:
   failed: mutants", since nothing may be open at a release and the
   mutants' tool row is (the record "Runs T18x and T18: the fourth clk_core
   distribution", section 8).
-- The metal-fix rehearsal (run E1x, on a scratch top) is not signed
-  off: its sign-off misses setup by 6.1 ps at SS on a path that the fix
-  loads (signoff/pending, nbic_top_eco:slack).
+- Offsets: T20, the make signoff of the spares build (revision 554da48),
+  misses 2 of the 26 scheduled SRAM clock offsets on its new top
+  placement (signoff/pending, offsets), so the spares are not released.
+  T18, release 1.6, meets all 26.
+- The metal-fix rehearsal is not signed off. On T20 (run E2) it misses
+  setup by 0.5 ps at SS (signoff/pending, nbic_top_eco:slack). On the
+  scratch top T19x (run E2x) every timing item passes, and that sign-off
+  run failed only on a stale pending row and on record rows that were
+  then written.
 - Release 1.6 is the build of revision a1e5b81. Later revisions add the
   spare cells, the route stage's guard of the offset correction and the
-  metal-fix rehearsal, which no clean make signoff has built yet.
+  metal-fix rehearsal, built by T20 and not released.
