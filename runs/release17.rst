@@ -219,7 +219,22 @@ miss stands in signoff/pending as nbic_top_eco:slack. Reading an inverted
 copy, with the cone's input taken the other way, or placing a spare
 buffer for the register are the next steps; neither has run.
 
-E2's whole sign-off run had not ended when this record was written.
+E2's whole sign-off run (make rehearsal-signoff, build/signoff/nbic_top_eco)
+reads the same miss:
+
+::
+
+    FAIL  slack        41 of 42 items passed, 200 s
+            fail setup/func/SS: -0.000509 ns (at least 0), u_cfg_engine.request_address[3]$_DFFE_PP_/QN to u_core_regs.set_threshold[12]$_SDFFE_PN1P_/D; 1 of 15006 endpoints miss, by 0.000509 ns in all
+
+The pending row reached the run's checkout after the run had read the
+list, so slack reads failed rather than open. By 07:18, 39 minutes in,
+every other check that had ended passed: equivalence against the patched
+RTL, frozen (12 of 12 items), LVS, IR drop, gatesim, rtl, clocks, power,
+routing and 15 more (24 in all), with mutants open on its tool row (25 of 30, the
+release's survivors). The DRC check was still running then and the run
+was stopped with the session, so E2 has no verdict line, and make
+rehearsal-targets did not run on it.
 
 5 Not run
 =========
@@ -230,4 +245,5 @@ The rehearsal with spares switched off in the settings (design review
 C13) has not run. The DRT-1231 stops of the rehearsal's route on a routed
 top with spares were not traced, and the route still reroutes every scan
 enable net. runs/signoff.csv holds T19x's figures for the top and E2x's
-for nbic_top_eco, and the release tables keep T18's.
+for nbic_top_eco, and the release tables keep T18's. E2's DRC check and make rehearsal-targets
+did not end before the session stopped.

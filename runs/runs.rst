@@ -68,7 +68,7 @@ E2g    nbic_top   global route        n/a           n/a         n/a      n/a    
 E2x    nbic_top   sign-off            +15.3         0           +4.2     0         0      7,023        copies, on T19x; FAIL (rows)
 P15    nbic_port  sign-off            +7.7          0           +4.1     0         0      3,621        clean run 554da48; PASS
 T20    nbic_top   sign-off            +16.3         0           +4.3     0         0      7,001        clean run 554da48; OPEN
-E2     nbic_top   eco finish          -0.5          -0.5        +4.2     0         0      n/a          rehearsal on T20; setup miss
+E2     nbic_top   eco finish          -0.5          -0.5        +4.2     0         0      n/a          rehearsal on T20; FAIL (slack)
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
