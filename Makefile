@@ -74,7 +74,7 @@ place_inputs     = flow/place.tcl flow/scan_stitch.tcl $($(1)_REGISTER_PLAN) flo
 cts_inputs       = flow/cts.tcl flow/clock_tree.tcl flow/offsets.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 route_inputs     = flow/route.tcl flow/shift_hold.tcl flow/clock_tree.tcl flow/offsets.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC) \
                    constraints/$(1).shift.sdc constraints/$(1).crossings.sdc
-eco_inputs       = flow/eco.tcl flow/eco_apply.tcl flow/eco_shift.tcl flow/eco_hold.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC) \
+eco_inputs       = flow/eco.tcl flow/eco_apply.tcl flow/eco_shift.tcl flow/eco_hold.tcl flow/clock_tree.tcl flow/offsets.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC) \
                    constraints/$(1).shift.sdc constraints/$(1).crossings.sdc
 finish_inputs    = flow/finish.tcl flow/clock_tree.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)
 abstract_inputs  = flow/abstract.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $($(1)_SDC)

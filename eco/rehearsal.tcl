@@ -94,7 +94,12 @@ proc setup_slack {net} {
 # most setup slack at SS; a copy without a timed path is passed over, since
 # its paths are not known. On T19x, request_address[7]'s QN has 36.7 ps and
 # its hold buffer's copy 693.2 ps (run E2g). Tapped directly, the QN lost
-# 42.8 ps to the fix's wire and failed sign-off by 6.1 ps (run E1x).
+# 42.8 ps to the fix's wire and failed sign-off by 6.1 ps (run E1x). A copy
+# within 1 ps of the QN's slack lies on the QN's worst path, and is read
+# instead, since a buffer drives the fix's wire at less cost than the
+# flop: on T20, request_address[3]'s QN and its one buffer's copy both had
+# 26.5 ps; the QN, tapped, then drove 12.4 fF at 159 ps of slew, and its
+# path ended at -0.5 ps (run E2).
 set register_pins [dict create \
     write_n        {u_cfg_engine.request_write$_DFFE_PP_ QN} \
     error_seen_n   {u_core_regs.header_error_seen$_SDFF_PN0_ QN} \
@@ -124,7 +129,7 @@ dict for {port entry} $register_pins {
             continue
         }
         append line [format "  %s %s %.1f" [$inst getName] [$copy getName] $slack]
-        if {$slack > $best_slack} {
+        if {$slack > $best_slack || ($best eq $net && $slack >= $best_slack - 1.0)} {
             set best $copy
             set best_slack $slack
         }

@@ -438,24 +438,27 @@ proc correct_offsets {corner reach_um rounds} {
 # A pin that stays early beyond the tolerance has no later net within
 # reach (run T11: capture buffer 3's write clock, 49 ps early, whose later
 # branch repeaters stand 175 um away). Delay buffers go in ahead of its
-# offset buffer, one for each step of the error.
+# offset buffer, one for each step of the error. Every error is read
+# before the first buffer goes in: a delay buffer joins a tree net that has
+# no estimate for it until the next estimate_parasitics, and the pins below
+# that net then read early. In run T20 the one on u_power2's clock, on a
+# level-2 net, made both capture buffer read clocks under it read 12 and
+# 28 ps earlier than the correction had left them, and they got three delay
+# buffers that they did not need (u_capbuf1's read clock +8.0 ps on the
+# extracted wires, against -60 to -10).
 proc delay_early_offsets {corner master_name step_ps tolerance_ps} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
-    set means [dict create]
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        set times {}
-        dict for {pin by_corner} $pins {
-            lappend times [expr {[dict get $by_corner $corner] * 1e12}]
-        }
-        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set means [register_means $corner]
+    set errors [dict create]
+    dict for {name entry} $::offset_schedule {
+        dict set errors $name [offset_error $name $means $corner]
     }
     dict for {name entry} $::offset_schedule {
-        lassign $entry clock_name offset_ps
         set buffer [$block findInst $name]
         set input  [$buffer findITerm A]
         set pin    [lindex [net_loads [[$buffer findITerm Y] getNet]] 0]
-        set error  [expr {[clock_arrival_ps [iterm_name $pin] $corner] - [dict get $means $clock_name] - $offset_ps}]
+        set error  [dict get $errors $name]
         if {$error >= -$tolerance_ps / 2.0} continue
         set count [expr {int(round(-$error / $step_ps))}]
         set net [$input getNet]
@@ -472,6 +475,11 @@ proc delay_early_offsets {corner master_name step_ps tolerance_ps} {
         $input disconnect
         $input connect $net
         puts [format "offsets: %s on %s %.1f ps early, %d delay buffers" $name [iterm_name $pin] [expr {-$error}] $count]
+    }
+    estimate_parasitics -placement
+    set means [register_means $corner]
+    dict for {name entry} $::offset_schedule {
+        puts [format "offsets: %-16s %6.1f ps off after the delay buffers" $name [offset_error $name $means $corner]]
     }
 }
 
@@ -1246,4 +1254,59 @@ proc route_offsets {corner reach_um limit_ps tries} {
         puts [format "offsets: %-16s on %-44s %6.1f ps off, was %6.1f ps on %s" $name [$best getName] \
             $best_error $error [$start getName]]
     }
+}
+
+# The eco stage's flavour swaps of branch delay buffers and clock leaves
+# move the tree nets that offset buffers hang on and the registers' mean
+# (run T20: the clk_rx4 branch's delay buffers went to SLVT, 8 ps earlier,
+# and capture buffer 4's write clock, hung on that branch, ended at
+# -79.7 ps against -75 to -25). Each offset more than a limit off on the
+# extracted wires has its offset buffer, then the delay buffers ahead of
+# it, moved one flavour step at a time (SLVT, LVT, RVT: later; the other
+# way: earlier), as long as each step brings it nearer the schedule. The
+# flavours share one footprint, so no wire changes. Returns the number of
+# flavour steps taken; swap_flavour (eco.tcl) records the cells in ::swapped.
+proc trim_offsets {corner limit_ps report} {
+    set block [ord::get_db_block]
+    set flavours {SL L R}
+    set count 0
+    set means [register_means $corner]
+    dict for {name entry} $::offset_schedule {
+        set error [offset_error $name $means $corner]
+        if {abs($error) <= $limit_ps} {
+            puts $report [format "%-16s %6.1f ps off, kept" $name $error]
+            continue
+        }
+        set chain [list [$block findInst $name]]
+        for {set stage 0} {[set delay [$block findInst ${name}_delay_$stage]] ne "NULL"} {incr stage} {
+            lappend chain $delay
+        }
+        set before $error
+        set moved 0
+        foreach inst $chain {
+            while {abs($error) > $limit_ps} {
+                set was [[$inst getMaster] getName]
+                set listed [dict exists $::swapped [$inst getName]]
+                if {![regexp {_ASAP7_75t_(SL|L|R)$} $was -> flavour]} break
+                set index [expr {[lsearch $flavours $flavour] + ($error < 0 ? 1 : -1)}]
+                if {$index < 0 || $index >= [llength $flavours]} break
+                if {![swap_flavour $inst [lindex $flavours $index]]} break
+                set means [register_means $corner]
+                set next [offset_error $name $means $corner]
+                if {abs($next) >= abs($error)} {
+                    $inst swapMaster [[ord::get_db] findMaster $was]
+                    if {!$listed} {
+                        dict unset ::swapped [$inst getName]
+                    }
+                    set means [register_means $corner]
+                    break
+                }
+                set error $next
+                incr moved
+            }
+        }
+        incr count $moved
+        puts $report [format "%-16s %6.1f ps off, %6.1f ps after %d swaps" $name $before $error $moved]
+    }
+    return $count
 }

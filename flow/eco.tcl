@@ -198,6 +198,23 @@ if {[info exists skew_balance]} {
 }
 
 # ----------------------------------------------------------------------------
+# Scheduled offsets
+# ----------------------------------------------------------------------------
+# The balance swaps above move the offsets of the SRAM clock pins that hang
+# on the nets they retime; trim_offsets in clock_tree.tcl brings each one
+# more than offset_trim_limit off back by flavour swaps of its offset
+# buffer and delay buffers.
+if {[info exists offset_trim_limit]} {
+    source $flow_dir/offsets.tcl
+    offsets_from_db
+    set offset_report [open $build_dir/eco_offsets.txt w]
+    set trimmed [trim_offsets SS $offset_trim_limit $offset_report]
+    close $offset_report
+    puts [exec cat $build_dir/eco_offsets.txt]
+    puts "eco: $trimmed flavour steps on offset and delay buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 # Every cell on each path within the margin, worst paths first, a round at

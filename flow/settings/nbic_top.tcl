@@ -173,6 +173,10 @@ if {$clock_tree_design >= 4} {
     set offset_route_limit 10
     set offset_route_tries 4
 }
+# The eco stage trims an offset more than this off on the extracted wires
+# (ps), half the tolerance, so that the shift hold buffers and leaf splits
+# that follow leave it inside.
+set offset_trim_limit      12
 
 # Hold is repaired with 15 ps in hand, since the rx input registers came
 # 15 ps later against their clock's mean after routing than estimated (T6f).
