@@ -360,8 +360,11 @@ inputs, so that the tree and not hold buffers meets the 50 ps input hold of
 the macro. The schedule (flow/offsets.tcl) gives each entry an offset from
 the mean arrival at the registers of its clock at the slow corner, with a
 tolerance of 25 ps and a limit of 120 ps. The offset buffers are corrected
-on the finished tree and again on the global routes, and make targets
-checks the entries against the limit.
+on the finished tree and again on the global routes. On the extracted
+wires, the eco stage moves an offset that is more than 12 ps off back
+toward its entry by threshold-voltage swaps of its offset buffer and of the
+delay buffers ahead of it, which change no wire. make targets checks the
+entries against the limit.
 
 .. include:: release_tables.rst
    :start-after: .. section schedule begin

@@ -1,6 +1,6 @@
-=============================================
-Runs P15, T20 and E2: release 1.7 with spares
-=============================================
+========================================================
+Runs P15, T20, E2, T21x and T21: release 1.7 with spares
+========================================================
 
 Run T20 was to be release 1.7, the first build with spare cells at both
 levels, released if it was no worse than T18. It is a make signoff in a
@@ -236,7 +236,67 @@ release's survivors). The DRC check was still running then and the run
 was stopped with the session, so E2 has no verdict line, and make
 rehearsal-targets did not run on it.
 
-5 Not run
+5 The offsets mended: T21x
+==========================
+
+Both misses of section 2 were traced on T20's databases with scratch
+sessions of the tree stage, on T20's place.odb, and of check_targets'
+arrival and mean code.
+
+- u_capbuf1.u_macro/rclk. The tree stage's correction kept its round-2
+  connections, on which clock_offset_16 read -1.7 ps off. The delay
+  insertion that follows then read it 30.2 ps early. The insertion
+  walked the offsets in order, reading each one after the buffers before
+  it had gone in, and its first delay buffer, for u_power2's clock on
+  clknet_2_1_0, joined a net that had no estimate for it until the next
+  estimate_parasitics. The two capture buffer read clocks below that
+  net, on clknet_3_3_0, read 12.7 and 28.5 ps earlier than the kept
+  connections gave them (clock_offset_15: -9.2 against -21.9 ps;
+  clock_offset_16: -1.7 against -30.2 ps), and took one and two delay
+  buffers that they did not need. delay_early_offsets (flow/clock_tree.tcl)
+  now reads every offset first and only then inserts, and reports every
+  offset again after a new estimate.
+- u_capbuf4.u_macro/wclk. At T20's global route clock_offset_22 read
+  -11.0 ps off. On the extracted wires the eco stage's branch balance
+  found the clk_rx4 branch 18.6 ps later than the partition (300.0
+  against 281.4 ps) and moved its two delay buffers to SLVT, which made
+  the branch, and the offset buffer that hangs on its last net, about
+  8 ps earlier. The pin ended 29.7 ps off. The eco stage now trims, after
+  its branch and skew balance, every offset more than 12 ps off
+  (offset_trim_limit in flow/settings/nbic_top.tcl) by threshold-voltage
+  steps of its offset buffer and of the delay buffers ahead of it
+  (trim_offsets in flow/clock_tree.tcl), as long as each step brings it
+  nearer; no wire changes. A scratch session of trim_offsets on T20's
+  final database and SPEF moved clock_offset_22 from -29.7 to -13.2 ps
+  off (BUFx12 SLVT to RVT in two steps), clock_offset_6 from -21.1 to
+  -11.4 ps and clock_offset_16 from +43.0 to +34.3 ps (its two delay
+  buffers to SLVT); clock_offset_8 and 9, +14.5 and +14.9 ps off, have
+  SLVT buffers already and stay.
+
+T21x is the top of revision 9ae270f built from T20's place.odb (the same
+partition, P15) in a scratch folder, through cts, route, eco and finish
+with 8 threads, as make signoff builds it. Its tree stage inserts delay
+buffers on three offsets only (clock_offset_7, 20 and 21), none on the
+read clocks, and u_capbuf1's read clock reads -36.7 ps at the end of
+the stage. The route stage moved clock_offset_6 and 11 on the global
+routes, and at the eco stage every offset was within 12 ps but
+clock_offset_8 and 9 (+14.8 and +15.2 ps off, SLVT already), so the trim
+took no step; the clk_rx4 branch read 280.0 ps there and kept its
+flavours. check_targets on T21x passes every item:
+
+::
+
+    clk_core insertion (5827 sinks)          335.1 ps     241.2 ps           350 ps  PASS
+    clk_core skew                             58.4 ps      47.9 ps            80 ps  PASS
+    offset u_capbuf1.u_macro/rclk            -29.0 ps     -20.8 ps    -60 to -10 ps  PASS
+    offset u_capbuf4.u_macro/wclk            -59.7 ps     -33.8 ps    -75 to -25 ps  PASS
+    check_targets: nbic_top passed
+
+Its finish stage reads setup +15.4 ps at SS and hold +3.2 ps at FF, with
+the same 80 spare clusters (1,120 cells, 120.1 um2, farthest cell 31.6 um
+from a cluster). Route 4,527 s, eco 346 s, finish 177 s.
+
+9 Not run
 =========
 
 The offsets of section 2 were not mended, so no clean make signoff of

@@ -75,7 +75,7 @@ signoff/nbic_top_eco.toml. The rehearsal's change never ships.
 
 Run T20, a `make signoff` in a clean clone, started at revision 10554b9
 and brought forward to 554da48 before any stage read a changed file (the
-record "Runs P15, T20 and E2: release 1.7 with spares"), was to be release
+record "Runs P15, T20, E2, T21x and T21: release 1.7 with spares"), was to be release
 1.7 and is not released, because it misses two targets that T18 meets.
 Its partition ends in SIGNOFF PASS (27 checks) and its top in SIGNOFF
 OPEN on the mutants' tool row alone (28 checks passed, functional setup
