@@ -18,7 +18,8 @@ documents were checked against the built design, and C4 and C5 in the
 sign-off reports of run T9. C6 to C10 were found in a check of the plan for
 the fourth design of the clk_core distribution, before it was built, and
 C11 to C15 in a check of the plan for spare cells and the metal-fix
-rehearsal. C16 was found in run T20, the make signoff with spares.
+rehearsal. C16 was found in run T20, the make signoff with spares, and
+mended in run T21 (release 1.7).
 
 The findings are listed below. A test is named by its testbench and test
 name (nbic_top_tb selects a test with +test=NAME), and a run by its name in
@@ -260,10 +261,12 @@ caf8f62.
 |       |                                              |          |                                      |                          | its pending and record rows are  |
 |       |                                              |          |                                      |                          | its own                          |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C13   | If the spares are not released, the          | medium   | make rehearsal-signoff with          | make rehearsal-signoff   | open: not run that way; the      |
-|       | rehearsal has no database to start from.     |          | SPARE_CELLS=1 and a build folder of  | BUILD=build/spares       | spares are not released (run     |
-|       |                                              |          | its own builds both levels with      | SPARE_CELLS=1            | T20), and the rehearsal ran on   |
-|       |                                              |          | spares and the rehearsal on them.    |                          | the scratch top T19x (E2x)       |
+| C13   | If the spares are not released, the          | medium   | make signoff with the spares         | run T21 (make signoff)   | fixed by the release: the spares |
+|       | rehearsal has no database to start from.     |          | released builds the rehearsal on the |                          | are released in 1.7 (run T21),   |
+|       |                                              |          | release; make rehearsal-signoff with |                          | and make signoff built and       |
+|       |                                              |          | SPARE_CELLS=1 and a build folder of  |                          | signed off the rehearsal on it   |
+|       |                                              |          | its own would build both levels with |                          | (run E3); the SPARE_CELLS=1 way  |
+|       |                                              |          | spares when they are off.            |                          | has not run                      |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
 | C14   | Spares inserted after the tree stage would   | high     | The route stage inserts the spares   | runs P14x, T19x and T20  | fixed: in P14x and T19x          |
 |       | be worked around by the route stage's hold   |          | after it writes groute.odb, with     | (cells moved against     | groute.odb is T18's bit for bit, |
@@ -278,7 +281,10 @@ caf8f62.
 |       |                                              |          | flop matches.                        |                          | items, its except allowing the   |
 |       |                                              |          |                                      |                          | one new sink                     |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+
-| C16   | The partition's spares change its views, so  | high     | None yet. The release needs its own  | run T20 (make targets)   | open: T20 misses 2 of 26         |
-|       | the top is placed anew and may miss targets  |          | clean make signoff, judged against   |                          | scheduled offsets, so the spares |
-|       | that T18's placement met.                    |          | T18 on every target.                 |                          | are not released                 |
+| C16   | The partition's spares change its views, so  | high     | A clean make signoff of its own,     | runs T20, T21x and T21   | fixed: T20 missed 2 of 26        |
+|       | the top is placed anew and may miss targets  |          | judged against T18 on every target.  | (make targets)           | offsets; T21x and T21 meet all   |
+|       | that T18's placement met.                    |          | The tree stage reads every offset    |                          | 26 and every other target and    |
+|       |                                              |          | before inserting delay buffers, and  |                          | sign-off item that T18 meets     |
+|       |                                              |          | the eco stage trims offsets by       |                          |                                  |
+|       |                                              |          | threshold swaps.                     |                          |                                  |
 +-------+----------------------------------------------+----------+--------------------------------------+--------------------------+----------------------------------+

@@ -775,8 +775,8 @@ utilization, with spares           58.0%           n/a
 farthest cell from a cluster       25.4 um         31.6 um
 =================================  ==============  ==============
 
-The figures are those of release 1.7, run T20 (record "Runs P15, T20 and
-E2: release 1.7 with spares"). The top has no
+The figures are those of release 1.7, run T21 (record "Runs P15, T20, E2,
+T21x, T21 and E3: release 1.7 with spares"). The top has no
 utilization target, since its core holds the partitions and the macros.
 In the top the clusters stand in the clk_core logic around the keep-out,
 beside the macros, in the channels and along the I/O registers at the
@@ -806,7 +806,9 @@ rehearsal of the greylock-nbic Specification, section 12.
    kinds: inverters, NAND2, NOR2, AOI21 and OAI21.
 3. Each register is read through the copy of its value with the most
    setup slack at SS, its QN net or the output of a buffer that the QN
-   drives. A register on a critical path then keeps its own net's load.
+   drives, and the buffer's output where it has the QN's slack within
+   1 ps, since a buffer drives the new wire at less cost than the flop.
+   A register on a critical path then keeps its own net's load.
 4. The new flop takes the spare nearest the registers that set it, and
    each gate, in order from the inputs, the free spare of its kind nearest
    the cells that drive it and the fixed cell that it feeds. The flop is
@@ -835,15 +837,18 @@ rehearsal-targets holds the result to the clock and offset targets. make
 signoff runs all of this after the release's own sign-off when the top's
 settings place spares.
 
-The rehearsal has been run on the scratch top T19x (run E2x) and on T20
-(run E2), the make signoff of the spares build (record "Runs P15, T20 and
-E2: release 1.7 with spares", sections 3 and 4). Yosys maps its logic
-onto 15 spare gates, and the script takes them and one spare flop from
-four clusters beside the configuration registers. On T19x equivalence
-proves the result against the patched RTL, and its sign-off passes every
-timing item with the design's own worst setup (+15.3 ps at SS) and hold
-(+4.2 ps at FF). On T20 the design misses setup by 0.5 ps at SS through
-an address register whose one buffer copy lies on the same critical path,
-so the fix loads the register's own output. A register on a critical path
-with no spare copy of its value needs an inverted copy, with the fix's input taken the other way,
-or a spare buffer placed for it.
+The rehearsal has been run on the scratch top T19x (run E2x), on T20 (run
+E2) and on release 1.7 (run E3, the rehearsal step of run T21's make
+signoff; record "Runs P15, T20, E2, T21x, T21 and E3: release 1.7 with
+spares", sections 3, 4 and 7). Yosys maps its logic onto 15 spare gates,
+and the script takes them and one spare flop from four clusters beside the
+configuration registers. On release 1.7 the fix routes in 2,520 s, its own
+paths meet setup with 338.5 ps at SS and hold with 22.3 ps at FF, and the
+sign-off run of nbic_top_eco ends in SIGNOFF OPEN with 29 checks passed,
+open only on the mutants' tool row that the release has: equivalence
+against the patched RTL, frozen (12 of 12 items), DRC, LVS, slack (setup
++17.7 ps at SS) and gate-level simulation pass, and make rehearsal-targets
+passes (clk_core insertion 335.8 ps, skew 56.3 ps, 5,828 sinks). On T20
+the design had missed setup by 0.5 ps at SS, since the fix loaded an
+address register's own output beside its one buffer copy on the same
+critical path; the buffer's copy is now read in that case.

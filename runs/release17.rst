@@ -1,6 +1,6 @@
-========================================================
-Runs P15, T20, E2, T21x and T21: release 1.7 with spares
-========================================================
+============================================================
+Runs P15, T20, E2, T21x, T21 and E3: release 1.7 with spares
+============================================================
 
 Run T20 was to be release 1.7, the first build with spare cells at both
 levels, released if it was no worse than T18. It is a make signoff in a
@@ -296,14 +296,125 @@ Its finish stage reads setup +15.4 ps at SS and hold +3.2 ps at FF, with
 the same 80 spare clusters (1,120 cells, 120.1 um2, farthest cell 31.6 um
 from a cluster). Route 4,527 s, eco 346 s, finish 177 s.
 
+6 T21: release 1.7
+==================
+
+T21 is a make signoff in a clean clone of revision 9ae270f with an empty
+build folder (THREADS_nbic_top 8, CHECK_JOBS 6), started at 08:45 and ended
+at 14:23 with exit status 0, nothing else of size running beside its
+detailed routes once T21x's route had ended. P16, its partition, is P15
+byte for byte (same final.odb checksum), and the top's place.odb is T20's
+byte for byte. Its cts.odb differs from T21x's in 3 bytes with the same
+reports, and its route differs from T21x's (another route.odb checksum),
+so T21's figures, not T21x's, are the release's.
+
+::
+
+    SIGNOFF PASS nbic_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN nbic_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN nbic_top_eco (not signed off): 29 passed; open: mutants; not applicable: lock, antenna, rebuilt, faults
+    check_targets: nbic_port passed
+    check_targets: nbic_top passed
+    FLAT TIMING PASS
+    MAKE_SIGNOFF_RC=0
+
+Every own check passed with its -bad rule: scan shift, reset-x, targets
+(all 26 offsets within their windows), flat timing (func SS setup +7.7 ps,
+func FF hold +3.7 ps, shift FF hold +0.6 ps), probes, mutant proofs,
+hand-off (Liberty check within 0.50 ps) and rehearsal-bench-bad.
+
+=============================  ============  ============  ============
+Figure                         T18           T20           T21
+=============================  ============  ============  ============
+checks passed                  28            28            28
+setup, func, SS                +17.4 ps      +16.3 ps      +18.1 ps
+hold, func, SS                 +24.8 ps      +24.0 ps      +27.2 ps
+hold, func, TT                 +15.3 ps      +14.7 ps      +16.8 ps
+hold, func, FF                 +3.9 ps       +4.3 ps       +3.7 ps
+hold, shift, SS                +23.4 ps      +6.9 ps       +14.1 ps
+hold, shift, TT                +15.3 ps      +9.9 ps       +16.8 ps
+hold, shift, FF                +3.9 ps       +4.3 ps       +0.7 ps
+clock pin slew, TT             48.9 ps       48.9 ps       51.0 ps
+IR drop                        1.3727%       1.3729%       1.3727%
+power                          272.82 mW     272.83 mW     272.83 mW
+cell area                      6,903.9 um2   7,000.5 um2   6,993.3 um2
+wire length                    552,170 um    554,302 um    552,350 um
+DRC violations                 0             0             0
+hold buffer area (targets)     6.7%          6.2%          6.2%
+SLVT share (targets)           5.3%          5.3%          5.8%
+clk_core insertion, SS         340.2 ps      337.0 ps      335.7 ps
+clk_core skew, SS              61.0 ps       62.3 ps       56.2 ps
+offsets within schedule        26 of 26      24 of 26      26 of 26
+=============================  ============  ============  ============
+
+The sign-off figures are from build/signoff/nbic_top/report.json, the
+targets from make targets. Every sign-off check and target that T18
+passes, T21 passes, so the spares are released as release 1.7. Three
+figures moved the other way within their limits: shift hold at FF (+0.7
+ps against +3.9 ps, at cfg_in_data[0] to u_cfg_engine.word_data[0], an
+input path held by its port budget), functional hold at FF (+3.7 against
++3.9 ps) and the worst clock pin slew at TT (51.0 against 48.9 ps, limit
+60 ps). The partition's figures are P15's: setup +7.7 ps, hold +4.1 ps,
+IR drop 0.273%, 112 spares in 8 clusters, 12.0 um2, farthest cell 25.4 um
+from a cluster. The top has 1,120 spares in 80 clusters, 120.1 um2,
+farthest cell 31.6 um from a cluster. Stage times of the top: place 942 s,
+cts 593 s, route 4,246 s, eco 311 s, finish 158 s.
+
+7 E3: the rehearsal on release 1.7
+==================================
+
+E3 is the rehearsal step of T21's make signoff. It reads request_address[3]
+through its buffer's copy (net4367, 89.3 ps at SS on T21; the QN had the
+same slack), takes the same 16 spares as E2 and routes in 2,520 s:
+
+::
+
+    rehearsal: 16 spares taken, 33 nets rerouted
+    rehearsal: 359 scan enable nets rerouted
+    rehearsal: detailed route 2520 s
+    rehearsal: SS max slack 338.5 ps at u_cfg_engine.reply_word[16]$_SDFFE_PN0P_/D
+    rehearsal: FF min slack 22.3 ps at spare_33_SDFHx1_L_0/D
+    rehearsal: SS min slack 56.8 ps at spare_33_SDFHx1_L_0/D
+    rehearsal: FF max slack 617.5 ps at u_cfg_engine.reply_word[16]$_SDFFE_PN0P_/D
+    rehearsal: design SS max slack 17.7 ps at g_engine[0].u_goertzel.coupling_partial[31]$_DFFE_PP_/D
+    rehearsal: design FF min slack 4.0 ps at g_engine[0].u_picker_front.pending[77]$_DFFE_PP_/SI
+
+Before the fix the fix's paths had 709.5 ps of setup at SS and 30.7 ps of
+hold at FF on T21. Its sign-off run ends in SIGNOFF OPEN with 29 checks
+passed, open only on the mutants' tool row that the release has:
+equivalence against the patched RTL, frozen (12 of 12 items), slack
+(setup +17.7 ps at SS, hold +0.3 ps, shift at FF), DRC, LVS, IR drop
+(1.37%), clocks (worst clock pin 50.9 ps at TT), gate-level simulation and
+record among them. make rehearsal-targets passes (clk_core insertion
+335.8 ps and skew 56.3 ps at SS, 5,828 sinks). The rehearsal is signed off
+by the rule of its plan: OPEN only on rows that the release has. A
+scratch run of the same rehearsal on T21x (its route was stopped when
+T21's own began) read request_address[3]'s copy with 15.4 ps, T21x's
+worst path, which shows that a route of the same placement can move that
+register's slack by 74 ps.
+
+8 The release bars
+==================
+
+`signoff run signoff/nbic_top.toml --release` was started on T21's build
+from its checkout after make signoff had ended, with an output folder of
+its own, so that the sign-off run's folder stays as written. It had not
+ended when this section was written.
+
+runs/signoff.csv was renewed from T21's build with --record (the size,
+placement, routing, power, slack, bench, constrained, exceptions and
+levels checks, each configuration in an output folder of its own): the
+nbic_top rows from T21 and the nbic_top_eco rows from E3. The nbic_port
+rows stay those of P14x, which P15 and P16 repeat byte for byte. The
+release tables (doc/release_tables.rst) were regenerated from T21's build
+with make release-tables BUILD=<T21's build> RUN=T21 REV=9ae270f.
+
 9 Not run
 =========
 
-The offsets of section 2 were not mended, so no clean make signoff of
-the spares build passes make targets, and the spares are not released.
 The rehearsal with spares switched off in the settings (design review
-C13) has not run. The DRT-1231 stops of the rehearsal's route on a routed
-top with spares were not traced, and the route still reroutes every scan
-enable net. runs/signoff.csv holds T19x's figures for the top and E2x's
-for nbic_top_eco, and the release tables keep T18's. E2's DRC check and make rehearsal-targets
-did not end before the session stopped.
+C13) has not run; with the spares released it is not needed for a
+database. The DRT-1231 stops of the rehearsal's route on a routed top with
+spares were not traced, and the route still reroutes every scan enable
+net. The eco stage's offset trim took no step in T21x or T21; its one
+showing is the scratch session on T20's database of section 5.

@@ -13,30 +13,30 @@ nbic_port,synth_cells,25295
 nbic_port,timed_endpoints,8194
 nbic_port,wire_length_um,112196
 nbic_top,bench_sweep_cycles,1.31094e+06
-nbic_top,cell_area_um2,7022.54
+nbic_top,cell_area_um2,6993.25
 nbic_top,core_area_um2,123638
 nbic_top,die_area_um2,125204
 nbic_top,excepted_endpoints,2488
 nbic_top,exceptions,14
-nbic_top,hold_slack_ns,0.004157
+nbic_top,hold_slack_ns,0.000682
 nbic_top,max_delays_ns,0.941
 nbic_top,period_ns,0.941
-nbic_top,power_mw,272.796
-nbic_top,setup_slack_ns,0.015256
+nbic_top,power_mw,272.832
+nbic_top,setup_slack_ns,0.018122
 nbic_top,synth_cells,41108
-nbic_top,timed_endpoints,30816
-nbic_top,wire_length_um,552734
+nbic_top,timed_endpoints,30952
+nbic_top,wire_length_um,552350
 nbic_top_eco,bench_sweep_cycles,1.31094e+06
-nbic_top_eco,cell_area_um2,7022.54
+nbic_top_eco,cell_area_um2,6993.25
 nbic_top_eco,core_area_um2,123638
 nbic_top_eco,die_area_um2,125204
 nbic_top_eco,excepted_endpoints,2488
 nbic_top_eco,exceptions,14
-nbic_top_eco,hold_slack_ns,0.004201
+nbic_top_eco,hold_slack_ns,0.000299
 nbic_top_eco,max_delays_ns,0.941
 nbic_top_eco,period_ns,0.941
-nbic_top_eco,power_mw,272.798
-nbic_top_eco,setup_slack_ns,0.01527
+nbic_top_eco,power_mw,272.837
+nbic_top_eco,setup_slack_ns,0.017684
 nbic_top_eco,synth_cells,41252
 nbic_top_eco,timed_endpoints,30954
-nbic_top_eco,wire_length_um,553192
+nbic_top_eco,wire_length_um,552760

@@ -12,7 +12,8 @@ in the top `nbic_top`, together with 18 SRAM macros.
 
 ![nbic_top after routing](runs/nbic_top_final.png)
 
-The routed top of run T18, the clean make signoff of revision a1e5b81:
+The routed top of run T18 (release 1.6, without spares; release 1.7's
+placement differs and is pictured with its spares below):
 the eight partitions along the south edge, the capture buffers at their
 north ends, the engine state and bin power macros north-west and
 north-east of the PLL keep-out, and the clk_core logic around the
@@ -23,112 +24,83 @@ repeaters, and the H-tree from its root at the middle of the loads.
 
 ![clk_core tree of run T18](runs/nbic_top_clock_tree.png)
 
-## Release 1.6
+## Release 1.7
 
-This is release 1.6. Its figures come from run T18, a `make signoff` from
-a clean checkout of revision a1e5b81 with an empty build folder, which ran
-to its end without a break in 2 h 50 min (see the record "Runs T18x and
-T18: the fourth clk_core distribution", section 7). It built both levels,
-ran the whole sign-off of each and every own check. The clk_core tree is
-the fourth design (flow setting clock_tree_design 4): BUFx16f buffers in
-the tree's inner levels, SLVT clock muxes, and the second trunk repeater
-halfway from the pin's mux to the tree's root, with the offsets corrected
-on the global routes. make signoff ended with exit status 0. **The release
-is not signed off**, since the top's sign-off run stays open on the
-mutants' tool row.
+This is release 1.7. Its figures come from run T21, a `make signoff` from
+a clean checkout of revision 9ae270f with an empty build folder, which ran
+to its end without a break in 5 h 38 min and ended with exit status 0
+(see the record "Runs P15, T20, E2, T21x, T21 and E3: release 1.7 with
+spares", section 6). It built both levels with spare cells, ran the whole
+sign-off of each, the metal-fix rehearsal with its own sign-off, and every
+own check. **The release is not signed off**, since the top's sign-off run
+stays open on the mutants' tool row.
 
-- `nbic_port` is signed off: its sign-off run in T18 ends in SIGNOFF PASS
-  (27 checks passed; setup +9.1 ps at SS, hold +3.2 ps at FF). Its
-  databases are those of release 1.5.
-- `nbic_top`: SIGNOFF OPEN, with only the mutants' tool row open. In T18's
-  sign-off run, slack passes every item (functional setup +17.4 ps at SS,
-  hold +3.9 ps at FF in both modes) and the clocks check passes every
-  item (worst clock pin slew 48.9 ps at TT). The top's whole sign-off run
-  ends in SIGNOFF OPEN with 28 checks passed, DRC, LVS, IR drop (1.37%),
-  levels and record among them; the only item open is mutants, on its
-  'tool:' row below.
-- Own checks in T18: the targets check passes every item, clk_core
-  insertion 340.2 ps and skew 61.0 ps at SS among them, and all 26 SRAM
+- `nbic_port` is signed off: its sign-off run in T21 ends in SIGNOFF PASS
+  (27 checks passed; setup +7.7 ps at SS, hold +4.1 ps at FF).
+- `nbic_top`: SIGNOFF OPEN, with only the mutants' tool row open (28
+  checks passed). Slack passes every item (functional setup +18.1 ps at
+  SS, hold +3.7 ps at FF; shift hold +0.7 ps at FF), the clocks check
+  passes every item (worst clock pin slew 51.0 ps at TT), and DRC, LVS,
+  IR drop (1.37%), levels and record pass.
+- Own checks in T21: the targets check passes every item, clk_core
+  insertion 335.7 ps and skew 56.2 ps at SS among them, and all 26 SRAM
   clock pins within their scheduled offsets. Flat timing passes in all
   four runs, and scan shift, the reset simulation, the macro pin probes,
-  the mutant proofs and the hand-off (with its Liberty check and offset
-  list) pass, each with its -bad rule.
+  the mutant proofs and the hand-off pass, each with its -bad rule.
 
-Release 1.6 is no worse than release 1.5 (run T17) on any target or
-sign-off item: every item that passed in T17 passes in T18, and the two
-targets that T17 missed pass. Four figures moved the other way within
-their limits: functional hold at FF (+3.9 ps against +6.5 ps), shift hold
-at FF (+3.9 ps against +4.2 ps), clk_rx2's skew (41.0 ps against 34.8 ps,
-limit 100 ps) and the top's IR drop (1.3727% against 1.3724%).
-Design 3, the tree of release 1.5, is still built with
-clock_tree_design 3 in flow/settings/nbic_top.tcl.
+Release 1.7 adds spare cells at both levels (flow setting spare_cells 1):
+one cluster of 13 spares and a tie cell for each 36 um tile with standard
+cells, placed in free sites after the route stage's global route, so that
+no cell of the level moves for them: 112 spares in 8 clusters in the
+partition, 1,120 in 80 clusters in the top (120.1 um2, every cell within
+31.6 um of a cluster). The partition's spares change its views, so the
+top is placed anew; two tree fixes keep its scheduled offsets (the delay
+insertion reads every offset before it inserts, and the eco stage trims an
+offset more than 12 ps off by threshold swaps). Release 1.7 is no worse
+than release 1.6 (run T18) on any target or sign-off item: every item that
+passed in T18 passes in T21. Three figures moved the other way within
+their limits: shift hold at FF (+0.7 against +3.9 ps), functional hold at
+FF (+3.7 against +3.9 ps) and the worst clock pin slew (51.0 against 48.9
+ps, limit 60 ps). The function is release 1.6's.
 
-## After release 1.6: spare cells and a metal-fix rehearsal
+![nbic_top of run T21 with its spare clusters](runs/nbic_top_spares.png)
 
-Later revisions place spare cells at both levels (flow setting
-spare_cells 1): one cluster of 13 spares and a tie cell for each 36 um
-tile with standard cells, in free sites, after the route stage's global
-route, so that no cell of the level moves. They also rehearse a metal-only
-fix on the routed top (eco/): a new register bit, HEADER_ERRORS bit 16,
-mapped onto spare cells and signed off with its own configuration,
-signoff/nbic_top_eco.toml. The rehearsal's change never ships.
-
-Run T20, a `make signoff` in a clean clone, started at revision 10554b9
-and brought forward to 554da48 before any stage read a changed file (the
-record "Runs P15, T20, E2, T21x and T21: release 1.7 with spares"), was to be release
-1.7 and is not released, because it misses two targets that T18 meets.
-Its partition ends in SIGNOFF PASS (27 checks) and its top in SIGNOFF
-OPEN on the mutants' tool row alone (28 checks passed, functional setup
-+16.3 ps at SS, hold +4.3 ps at FF), as T18's do. But the top's placement
-is a new one, since the partition's views change with its spares, and on
-it 2 of the 26 SRAM clock pins land outside their scheduled offsets
-(signoff/pending, offsets): u_capbuf1.u_macro/rclk at +8.0 ps against
--60 to -10 ps, and u_capbuf4.u_macro/wclk at -79.7 ps against -75 to -25
-ps. Release 1.6 therefore stands, and the figures below are T18's.
-T20's make signoff ended with status 2. Besides the targets check, its
-rehearsal step was killed for memory by scratch runs beside it, and one
-own check collided with a second invocation of the own checks started by
-hand. Both were redone on T20's build, and every own check but targets
-passes.
-
-![nbic_top with its spare clusters, run T19x](runs/nbic_top_spares.png)
-
-The rehearsal reads each register through the copy of its value with the
-most setup slack and places each spare gate near the cells that drive it.
-On the scratch top T19x (run E2x) it takes 16 spares and routes, and its
-sign-off passes every timing item, with setup +15.3 ps at SS and hold
-+4.2 ps at FF, equivalence, DRC, LVS and frozen among 28 passed checks.
-On T20 (run E2) the design misses setup by 0.5 ps at SS, through an
-address register whose one buffered copy lies on the same critical path
-(signoff/pending, nbic_top_eco:slack). The rehearsal is not signed off.
+The metal-fix rehearsal (eco/, the greylock-nbic Specification, section
+12) maps a new register bit, HEADER_ERRORS bit 16, onto 16 spare cells of
+the routed top and signs it off with its own configuration,
+signoff/nbic_top_eco.toml. Its change never ships. In T21 (run E3) it
+routes in 2,520 s and its sign-off ends in SIGNOFF OPEN with 29 checks
+passed, open only on the mutants' tool row that the release has:
+equivalence against the patched RTL, frozen, slack (setup +17.7 ps at SS),
+DRC and LVS pass, and make rehearsal-targets passes.
 
 ## Targets and results
 
 Timing figures are sign-off's, extracted, with 5% derates and 30 ps setup
 uncertainty, at the corner named. Figures that rest on the fakeram views
-are estimates, since those views are typical only. T18 is the clean make
-signoff of revision a1e5b81.
+are estimates, since those views are typical only. T21 is the clean make
+signoff of revision 9ae270f (release 1.7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T18, top bench workload |
-| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T18 |
-| Partition utilization | 57% | 57.8% | T18 floorplan check |
-| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T18 |
-| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T18 |
-| Partition setup and hold, SS and FF | met | setup +9.1 ps, hold +3.2 ps (FF) | T18 |
-| Top setup, func | met | +17.4 ps at SS | T18 |
-| Top hold, func | met | +24.8 ps SS, +15.3 ps TT, +3.9 ps FF | T18 |
-| Top hold, shift | met | +23.4 ps SS, +15.3 ps TT, +3.9 ps FF | T18 |
-| clk_core insertion, skew | 350 ps, 80 ps | 340.2 ps, 61.0 ps (SS) | T18, check_targets |
-| clk_rx insertion, skew | 595 ps, 100 ps | 286 to 311 ps, 29 to 41 ps (SS) | T18, check_targets |
-| Scheduled offsets | at most 120 ps, listed | all 26 pins within the schedule's tolerance and within 120 ps | T18, check_targets |
-| Clock slew | 60 ps | 48.9 ps at TT, worst clock pin (sign-off's clocks check passes) | T18 |
-| Hold buffers | 8% partition, 10% top | 0.5%, 6.7% of cell area | T18 |
-| SLVT share | at most 28% | 10.7%, 5.3% of cells | T18 |
-| Plain channels | at most 10 um | 7.0 um | T18 floorplan check |
-| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top | T18 |
-| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T18 |
+| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T21, top bench workload |
+| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T21 |
+| Partition utilization | 57% | 57.8% at RTL freeze, 58.0% with spares | T21 floorplan check |
+| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T21 |
+| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T21 |
+| Partition setup and hold, SS and FF | met | setup +7.7 ps, hold +4.1 ps (FF) | T21 |
+| Top setup, func | met | +18.1 ps at SS | T21 |
+| Top hold, func | met | +27.2 ps SS, +16.8 ps TT, +3.7 ps FF | T21 |
+| Top hold, shift | met | +14.1 ps SS, +16.8 ps TT, +0.7 ps FF | T21 |
+| clk_core insertion, skew | 350 ps, 80 ps | 335.7 ps, 56.2 ps (SS) | T21, check_targets |
+| clk_rx insertion, skew | 595 ps, 100 ps | 285 to 322 ps, 29 to 35 ps (SS) | T21, check_targets |
+| Scheduled offsets | at most 120 ps, listed | all 26 pins within the schedule's tolerance and within 120 ps | T21, check_targets |
+| Clock slew | 60 ps | 51.0 ps at TT, worst clock pin (sign-off's clocks check passes) | T21 |
+| Hold buffers | 8% partition, 10% top | 0.5%, 6.2% of cell area | T21 |
+| SLVT share | at most 28% | 10.7%, 5.8% of cells | T21 |
+| Plain channels | at most 10 um | 7.0 um | T21 floorplan check |
+| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top | T21 |
+| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T21 |
 
 ## Verification
 
@@ -186,7 +158,7 @@ PASS counts as signed off.
 The open items stand in signoff/pending, each with its figure and cause.
 In short:
 
-- T18, one make signoff from a clean checkout run to its end, does not
+- T21, one make signoff from a clean checkout run to its end, does not
   end in SIGNOFF PASS at both levels: the partition ends in SIGNOFF PASS
   and the top in SIGNOFF OPEN, open only on the mutants' tool row. Every
   own check passes, the targets check included.
@@ -196,19 +168,12 @@ In short:
   proves two of the five survivors to change no output, and make probes
   stands in for the other three.
 - The release bars (`signoff run signoff/nbic_top.toml --release`) on
-  T18's build print "SIGNOFF FAIL nbic_top (not signed off): 28 passed;
-  failed: mutants", since nothing may be open at a release and the
-  mutants' tool row is (the record "Runs T18x and T18: the fourth clk_core
-  distribution", section 8).
-- Offsets: T20, the make signoff of the spares build (revision 554da48),
-  misses 2 of the 26 scheduled SRAM clock offsets on its new top
-  placement (signoff/pending, offsets), so the spares are not released.
-  T18, release 1.6, meets all 26.
-- The metal-fix rehearsal is not signed off. On T20 (run E2) it misses
-  setup by 0.5 ps at SS (signoff/pending, nbic_top_eco:slack). On the
-  scratch top T19x (run E2x) every timing item passes, and that sign-off
-  run failed only on a stale pending row and on record rows that were
-  then written.
-- Release 1.6 is the build of revision a1e5b81. Later revisions add the
-  spare cells, the route stage's guard of the offset correction and the
-  metal-fix rehearsal, built by T20 and not released.
+  T21's build: see the record "Runs P15, T20, E2, T21x, T21 and E3:
+  release 1.7 with spares", section 8. On T18's build they printed
+  "SIGNOFF FAIL nbic_top (not signed off): 28 passed; failed: mutants",
+  since nothing may be open at a release and the mutants' tool row is.
+- The metal-fix rehearsal (run E3) ends in SIGNOFF OPEN on the same
+  mutants' tool row (signoff/pending, nbic_top_eco:mutants).
+- The rehearsal's detailed route reroutes every scan enable net, since
+  its first iteration stopped with DRT-1231 on the routed top with spares;
+  the cause was not traced.
