@@ -398,8 +398,14 @@ register's slack by 74 ps.
 
 `signoff run signoff/nbic_top.toml --release` was started on T21's build
 from its checkout after make signoff had ended, with an output folder of
-its own, so that the sign-off run's folder stays as written. It had not
-ended when this section was written.
+its own, so that the sign-off run's folder stays as written, at 14:24.
+By 15:11 every check that had ended passed (lvs, coverage, exceptions,
+clocks, constrained, sdc, power, macros, ir, gatesim, routing and rtl among
+them), while mutants and drc, the two longest (3,587 s and 4,344 s in T21's
+sign-off run), were still running. The session stopped before the run
+ended, so there is no verdict line from it. Under the release bars nothing
+may be open, so the mutants item, open on its tool row, is expected to
+fail there as it did on T18's build; that was not seen.
 
 runs/signoff.csv was renewed from T21's build with --record (the size,
 placement, routing, power, slack, bench, constrained, exceptions and

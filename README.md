@@ -168,8 +168,10 @@ In short:
   proves two of the five survivors to change no output, and make probes
   stands in for the other three.
 - The release bars (`signoff run signoff/nbic_top.toml --release`) on
-  T21's build: see the record "Runs P15, T20, E2, T21x, T21 and E3:
-  release 1.7 with spares", section 8. On T18's build they printed
+  T21's build did not end before the session stopped: the 12 checks that
+  had ended passed, and mutants and DRC were still running (the record
+  "Runs P15, T20, E2, T21x, T21 and E3: release 1.7 with spares", section
+  8). On T18's build they printed
   "SIGNOFF FAIL nbic_top (not signed off): 28 passed; failed: mutants",
   since nothing may be open at a release and the mutants' tool row is.
 - The metal-fix rehearsal (run E3) ends in SIGNOFF OPEN on the same
