@@ -8,10 +8,10 @@ STAGES     := synth floorplan pdn place cts route eco finish abstract
 LEVEL      ?= nbic_port
 # Thread count of each level's stages, pinned so that a run repeats
 # exactly (placement and routing depend on it). The partition's signed-off
-# database was built with 7.
+# database was built with 7, the top's with 12.
 THREADS    ?= 8
 THREADS_nbic_port ?= 7
-THREADS_nbic_top  ?= 8
+THREADS_nbic_top  ?= 12
 BUILD      := build
 
 FLOW_HOME  ?= /opt/orfs/flow

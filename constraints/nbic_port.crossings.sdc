@@ -15,10 +15,11 @@ set_max_delay -ignore_clock_latency 300 -from [get_ports acc_req] \
 # ----------------------------------------------------------------------------
 # Held operands
 # ----------------------------------------------------------------------------
-# The agent loads write, address and data a clk_core cycle before it raises
-# acc_req and holds them to the acknowledge. They are used only in the
-# execute cycle, at least one clk_rx cycle after the synchronized request.
-# The top's leg (941 ps) and this one (600 ps) fit in those two cycles.
+# The agent loads write, address and data on the clk_core edge on which it
+# raises acc_req, and holds them to the acknowledge. They are used only on
+# the execute edge, which comes at least two clk_rx periods (about 1,880 ps)
+# after the edge on which the first synchronizer stage takes the request.
+# The top's leg (941 ps) and this one (600 ps) fit in those two periods.
 set_max_delay -ignore_clock_latency 600 -from [get_ports {acc_write acc_addr* acc_wdata*}]
 
 # ----------------------------------------------------------------------------

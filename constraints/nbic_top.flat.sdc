@@ -34,11 +34,13 @@ foreach port $ports {
     # Held operands into partition N
     # ------------------------------------------------------------------------
     # From the same two sections (requests into partition N, held operands).
-    # The agent loads write, address and data a clk_core cycle before it
-    # raises acc_req and holds them to the acknowledge, and the partition
-    # uses them only in its execute cycle. The whole path from the agent's
-    # registers takes the one-period crossing bound, which is tighter than
-    # the two legs of the hierarchical budgets (941 ps and 600 ps) together.
+    # The agent loads write, address and data on the clk_core edge on which
+    # it raises acc_req and holds them to the acknowledge. The partition uses
+    # them only on its execute edge, at least two clk_rx periods (about
+    # 1,880 ps) after the edge on which its first synchronizer stage takes
+    # the request. The whole path from the agent's registers takes the
+    # one-period crossing bound, which is tighter than the two legs of the
+    # hierarchical budgets (941 ps and 600 ps) together.
     set operands [get_pins "$partition/acc_write $partition/acc_addr* $partition/acc_wdata*"]
     set_max_delay -ignore_clock_latency $crossing_ps -through $operands
     set_false_path -hold -through $operands

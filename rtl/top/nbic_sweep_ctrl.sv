@@ -80,13 +80,16 @@ module nbic_sweep_ctrl
     assign sweeping    = (mode == SWEEP);
     assign loading     = (mode == LOAD);
 
+    // single is registered after its write, so a request that arrives in a
+    // start cycle was written in the cycle before and is taken by that start.
+    // One written in the start cycle arrives a cycle later and is kept.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             single_pending <= 1'b0;
-        end else if (single) begin
-            single_pending <= 1'b1;
         end else if (begin_sweep) begin
             single_pending <= 1'b0;
+        end else if (single) begin
+            single_pending <= 1'b1;
         end
     end
 
