@@ -170,8 +170,8 @@ Bits     Field     Value
 -----------
 
 Every packet gets a reply of two words. Word 0 is listed below. Word 1 holds
-the read data, or the write reply for a port OFFER write (bit 0 accepted),
-and is 0 otherwise.
+the read data of a read answered OK, or the write reply of a port OFFER write
+answered OK (bit 0 accepted), and is 0 otherwise.
 
 =======  ========  ==========================================================
 Bits     Field     Value
@@ -190,7 +190,9 @@ Code  Name       Meaning
 ====  =========  ================================================================
 0     OK         executed
 1     RESET      the port is in reset, not executed
-2     TIMEOUT    the port did not answer, or is marked lost
+2     TIMEOUT    the port did not answer, or is marked lost. An access that timed
+                 out may still execute if the port's clock returns without a
+                 port reset.
 3     READONLY   configuration write to CAPTURE_ARM, PICK_FREQ or PICK_AMPPH
 4     BADTARGET  target 9 to 15
 ====  =========  ================================================================
@@ -240,8 +242,9 @@ Addr   Name            Access  Reset       Fields
 Writing run = 1 repeats sweeps. Writing run = 0 lets a running sweep finish
 and starts no other. Writing single = 1 requests one sweep. The request is
 held until the next sweep starts, so a request written during a sweep with
-run = 0 gives one more sweep after it. The sweep count in SWEEP_STATUS counts
-completed sweeps.
+run = 0 gives one more sweep after it. Every single request written before a
+sweep starts is taken by that sweep, whether run or the request started it.
+The sweep count in SWEEP_STATUS counts completed sweeps and wraps at 16 bits.
 
 GRID_BASE, GRID_STEP, PASS_WORDS and BIN_COUNT are shadows. They read back
 the value stored, which takes effect in the load phase before the next
@@ -277,7 +280,8 @@ Addr   Name             Access               Reset       Fields
 =====  ===============  ===================  ==========  ================================================
 0x00   PORT_INFO        RO                   0x00000101  [3:0] SLOTS, [15:8] version 1
 0x01   CAPTURE_ARM      WO, sweep only                   [0] seq
-0x02   CAPTURE_STATUS   RO                   0           [0] cap_done, [1] cap_seq, [2] capturing
+0x02   CAPTURE_STATUS   RO                   0           [0] cap_done, [1] cap_seq, [2] capturing (1 from
+                                                         the edge after the arm until cap_done rises)
 0x03   CONTROL          RW                   0           [0] bypass
 0x04   PICK_FREQ        RW, picker writes    0           [23:0] offered frequency (set 0)
 0x05   PICK_AMPPH       RW, picker writes    0           [13:0] amp, [31:16] phase16 (set 0)
@@ -516,7 +520,9 @@ a transfer are listed below.
 |                                 | rejects its cap_done (section 8)                           |
 +---------------------------------+------------------------------------------------------------+
 
-After the release, the sender must restart at a header and the receiver must
+After rst_core_n rises, cfg_in_ready and cfg_out_valid stay 0 until the
+reset synchronizer has released the core, at least two clk_core edges. After
+the release, the sender must restart at a header and the receiver must
 discard a partial reply. Only whole replies are sent from then on. A data
 word sent after the release where a header is expected is discarded and
 counted in HEADER_ERRORS, unless its top byte happens to be 0xA5. A port

@@ -199,8 +199,9 @@ half   when ref >= 1280                at the end of the first lock interval
 
 Both flags also clear at a release and in reset. Because half is a register
 of its own, a later write to STEP or LOCK cannot set it again. At the end of
-the first interval m_prev is 0, so the slot is never settled there, and the
-first step increment is judged on weights adapted with the full decision.
+the first interval m_prev is 0, so the slot settles there only with
+lock_tol 0, or with m = 0 and ref below 4. Otherwise the first step increment
+is judged on weights adapted with the full decision.
 
 The offered amplitude of a tone scatters by up to about 30 LSB with the data
 and drops by up to 10% for a tone a quarter bin off the grid. The threshold
@@ -328,8 +329,8 @@ lists taken. A pending load goes ahead of the next sweep. The load copies the
 shadows to the active grid and writes, for b = 0 to 255,
 {coef_b, 24'b0, 24'b0} to address b of both state macros, where
 coef_b = coefficient(wrap24(base + b * step)) (section 4.3). It also clears
-the average-valid bit av of every port. No pass starts before the load phase
-ends. AVG_SHIFT, PEAK_THRESHOLD, PEAK_DISTANCE, AMP_SCALE and PORT_ENABLE are
+the average-valid bit av of every port. A load phase takes about 8,960
+clk_core cycles, and no pass starts before it ends. AVG_SHIFT, PEAK_THRESHOLD, PEAK_DISTANCE, AMP_SCALE and PORT_ENABLE are
 latched at each sweep start.
 
 A sweep is four passes, k = 0 to 3. In pass k engine 0 processes port k and
@@ -350,8 +351,8 @@ the greylock-nbic Interface Specification, section 8.
 The sweep cycle count is 0 in the second cycle of the sweep (SWEEP_STATUS
 bit 0 set), which is the first cycle in which the arm requests of pass 0 are
 high. It counts up to and including the cycle in which the last bin power
-word of pass 3 is written. SWEEP_CYCLES holds the count of the last complete
-sweep.
+word of pass 3 is written. SWEEP_CYCLES holds the number of cycles counted in
+the last complete sweep, the count in its last cycle plus 1.
 
 4.2 Goertzel engine
 -------------------
@@ -386,7 +387,8 @@ cycle and the write in an odd cycle.
     new      = pw                                       if av = 0 or a = 0
              = old + ((pw - old) >>> a)                 otherwise (33-bit signed)
 
-The shift a is AVG_SHIFT (0 to 7). The port's av bit is set after its pass.
+The shift a is AVG_SHIFT (0 to 7). The port's av bit is set after its pass,
+unless the port was skipped.
 The stream of b, pw, new, s0, s1 and the av value before the pass goes to the
 picker front end.
 
