@@ -500,6 +500,7 @@ module nbic_top_tb;
             "access_reset": test_index = 10;
             "track":        test_index = 11;
             "reset_cycles": test_index = 12;
+            "single_start": test_index = 13;
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
     end
@@ -510,9 +511,11 @@ module nbic_top_tb;
         pass();
     end
 
+    // Sign-off takes at most 12 runs, so config carries single_start
     initial begin
         wait (test_index == 2);
         test_config();
+        test_single_start();
         pass();
     end
 
@@ -574,6 +577,12 @@ module nbic_top_tb;
     initial begin
         wait (test_index == 12);
         test_reset_cycles();
+        pass();
+    end
+
+    initial begin
+        wait (test_index == 13);
+        test_single_start();
         pass();
     end
 

@@ -1547,3 +1547,49 @@
             fail("no slot released itself or by a write");
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // single_start
+    // ------------------------------------------------------------------------
+    // SWEEP_CTRL = 3 starts a sweep through run in the cycle after the write,
+    // so that start takes the single request of the same write. With run
+    // back at 0 inside the sweep, no second sweep may follow.
+    task automatic test_single_start();
+        logic [31:0]     status;
+        logic [31:0]     length;
+        longint unsigned quiet_end;
+
+        // Own core reset, so that the test can follow another in one run.
+        // The grid writes fall in the reset load and start a second load one
+        // idle cycle after it, so the wait runs twice in case a poll reads
+        // that cycle.
+        pulse_core_reset(12.0);
+        stream_checks = 1'b1;
+        core_reset_settings();
+        set_grid(24'h0, SHORT_STEP, 1, 16);
+        wait_load_done();
+        wait_load_done();
+
+        // Run and single in one write, run = 0 inside the sweep
+        core_write(CORE_SWEEP_CTRL, 32'h3);
+        core_check(CORE_SWEEP_STATUS, 32'h0000_0001);
+        wait_core(300);
+        core_write(CORE_SWEEP_CTRL, 32'h0);
+        core_check(CORE_SWEEP_STATUS, 32'h0000_0001);
+        core_check(CORE_SWEEP_CTRL, 32'h0);
+
+        // One sweep, then none for over two sweep lengths
+        wait_sweep_count(1, 100000);
+        sweeps_done = 1;
+        core_read(CORE_SWEEP_CYCLES, length);
+        quiet_end = core_cycle + 2 * length + 600;
+        do begin
+            wait_core(poll_gap);
+            core_read(CORE_SWEEP_STATUS, status);
+            if (status !== 32'h0001_0000) begin
+                fail($sformatf("SWEEP_STATUS %h after run = 0 in the sweep that SWEEP_CTRL = 3 started, expected 00010000",
+                               status));
+            end
+        end while (core_cycle < quiet_end);
+        core_check(CORE_SWEEP_CTRL, 32'h0);
+    endtask
