@@ -59,8 +59,9 @@ Test           Checks                                                           
 =============  =========================================================================  ========
 workload       one sweep at the defaults, tones on ports 0, 2, 4 and 7, sweep cycle        29.8
                count (FIGURE sweep_cycles), 65,540 words without header sync
-config         every core and port register, READONLY and BADTARGET, header sync           1.4
-               errors, back pressure, PORT_ENABLE, repeated and single sweeps
+config         every core and port register, READONLY and BADTARGET, header sync           3.3
+               errors, back pressure, PORT_ENABLE, repeated and single sweeps, then
+               single_start (time alone, machine loaded)
 reset_core     core reset in mid-traffic, in each cycle of a core and a port write          1.8
                with and without back pressure, with a data word pending
 reset_port     each port reset in mid-sweep with traffic, access during the reset and      1.4
@@ -159,7 +160,8 @@ slot release and OFFER in one cycle        nbic_port_tb offer                   
 grid write in mid-sweep                    grid                                          not aimed
 grid write in the cycle of a load          access_reset (late GRID_BASE writes)          not aimed
 latched register write at a sweep start    grid (AVG_SHIFT in mid-sweep)                 not aimed
-single request at a sweep start            config (single while a sweep runs)            not aimed
+single request at a sweep start            config (single while a sweep runs),           yes
+                                           single_start
 BIN_POWER read and engine write            access_reset (reads through a sweep)          yes
 capture arm and running pass               access_reset (arms through a sweep)           yes
 capture arm and port reset                 reset_cycles, capture                         yes
@@ -171,6 +173,13 @@ A case marked "not aimed" is reached by the tests, but no test places the
 two requests in the same clk_core cycle, because the bench cannot see the
 cycle in which a sweep starts, a load takes the shadows or the picker's
 request reaches the agent.
+
+The test single_start writes SWEEP_CTRL = 3 with the core idle, so run starts
+a sweep in the cycle after the write and the single request, which reaches
+the sweep controller a cycle after its write, arrives in that start cycle.
+It then writes run = 0 inside the sweep and requires the sweep count to rise
+by exactly 1. It runs at the end of the config run, after a core reset of
+its own, and alone with +test=single_start.
 
 The collision cases (task test_collisions) give port 0 a tone on bin 8 and
 run short sweeps of 2 words and 16 bins. They run in the access_reset run,
