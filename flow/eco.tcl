@@ -392,19 +392,26 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # A leaf of the tree builder can join two groups of registers some 20 um
 # apart (run T15: clkbuf_leaf_114, 25 registers beside the buffer and 11 at
 # 21 um, whose clock pins read 70.7 ps of slew at SS and 64.3 ps at TT on
-# the extracted wires). Each leaf with a register over the slew limit at
+# the extracted wires). Each leaf with a register over the split limit at
 # SS is listed here with the part of its registers that gets a leaf buffer
 # of its own; the shift hold session (eco_hold.tcl) puts it in and routes
 # it with its own edits.
+#
+# A split here reroutes the whole tree net above the leaf. In run T22 the
+# splits of three leaves at 58.1 to 60.5 ps rerouted clknet_4_15_0, whose
+# wire then took 55.6 ps at FF to clkbuf_leaf_73 (hold -34.2 ps). The eco
+# stage therefore splits only a leaf that would miss sign-off's 60 ps at
+# TT: 66 ps at SS, by the ratio of T15's leaf (70.7 ps SS, 64.3 ps TT).
+set eco_leaf_slew_ps 66
 set leaf_file [open $build_dir/eco_leaf.txt w]
 set leaf_count 0
 if {[info exists clock_leaf_slew_ps]} {
     foreach clock [all_clocks] {
         if {[get_property $clock is_virtual]} continue
-        foreach entry [leaf_splits [get_name $clock] $clock_leaf_slew_ps] {
+        foreach entry [leaf_splits [get_name $clock] $eco_leaf_slew_ps] {
             puts $leaf_file $entry
             puts [format "eco: leaf %s over %.0f ps of clock slew, %d registers to a leaf of their own" \
-                [lindex $entry 0] $clock_leaf_slew_ps [llength [lindex $entry 3]]]
+                [lindex $entry 0] $eco_leaf_slew_ps [llength [lindex $entry 3]]]
             incr leaf_count
         }
     }
