@@ -44,18 +44,51 @@ if {$hold_master eq "NULL"} {
     error "eco_hold: no cell $port_hold_buffer"
 }
 
-# Paths from input ports under the margin: {load pin name} -> slack (ps)
+# Port paths under the margin: {load pin name} -> slack (ps). A path from
+# an input port takes its buffer at its endpoint. A path to an output port
+# takes it at the input of the buffer that drives the port, since the
+# branch balance can clock an output register well before the scan clock's
+# mean (run T23: fec3_sym outputs -3.1 ps at FF, every cell already RVT).
 proc short_port_paths {margin} {
+    set block [ord::get_db_block]
     set found [dict create]
     set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $margin]
     foreach path $paths {
         set start [get_property $path startpoint]
         set end   [get_property $path endpoint]
-        if {![$start is_top_level_port] || [$end is_top_level_port]} continue
-        dict set found [get_full_name $end] [expr {[$path slack] * 1e12}]
+        set slack [expr {[$path slack] * 1e12}]
+        if {[$start is_top_level_port] && ![$end is_top_level_port]} {
+            dict set found [get_full_name $end] $slack
+        } elseif {![$start is_top_level_port] && [$end is_top_level_port]} {
+            set load [port_driver_input [$block findBTerm [get_full_name $end]]]
+            if {$load ne ""} {
+                dict set found $load $slack
+            }
+        }
     }
     return $found
+}
+
+# Input pin of the one-input cell that drives an output port
+proc port_driver_input {bterm} {
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return ""
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inputs {}
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs $input
+            }
+        }
+        if {[llength $inputs] == 1} {
+            set input [lindex $inputs 0]
+            return "[string map {[ \\[ ] \\]} [[$input getInst] getName]]/[[$input getMTerm] getName]"
+        }
+    }
+    return ""
 }
 
 proc load_iterm {name} {
@@ -109,6 +142,42 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# Buffers that drive a slew violator of the eco stage's report, one size
+# up, about twice the drive. The routed wires can load a placement buffer
+# beyond what the estimate at global route gave (run T23: place2377, a
+# BUFx6f at SLVT, 59 loads at 345 ps against 320 ps).
+set upsizes {x2 x4 x3 x6f x4 x8 x4f x8 x5 x10 x6f x12f x8 x16f x10 x16f x12 x24 x12f x24}
+set resized {}
+set in [open $build_dir/eco_drv.rpt]
+while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set iterm [load_iterm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUF(x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour] || ![dict exists $upsizes $size]} {
+            puts "eco_hold: slew violator $name, driver [$inst getName] ($master) not resized"
+            continue
+        }
+        set bigger [$db findMaster BUF[dict get $upsizes $size]_$flavour]
+        if {$bigger eq "NULL"} {
+            error "eco_hold: no cell BUF[dict get $upsizes $size]_$flavour"
+        }
+        $inst swapMaster $bigger
+        lappend resized $inst
+        foreach other [$inst getITerms] {
+            if {([$other isInputSignal] || [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
+                dict set split [[$other getNet] getName] [$other getNet]
+            }
+        }
+        puts "eco_hold: [$inst getName] $master to [$bigger getName] for $name"
+    }
+}
+close $in
+
 set report [open $build_dir/eco_hold.txt w]
 puts [format "eco_hold: before, hold %.1f ps" [sta::worst_slack -min]]
 set added {}
@@ -147,7 +216,7 @@ puts [exec cat $build_dir/eco_hold.txt]
 puts [format "eco_hold: %d buffers, %d port paths left under zero, hold %.1f ps" \
     [llength $added] [dict size $left] [sta::worst_slack -min]]
 
-set new_insts [concat $added $split_insts]
+set new_insts [concat $added $split_insts $resized]
 if {[llength $new_insts]} {
     # Only the new buffers move: every other placed cell is locked while
     # they are legalized beside their pins.
