@@ -1,0 +1,205 @@
+===================================================================
+Runs P17, T22, T23 and T24: the layout of the single request mend
+===================================================================
+
+The revisions of this record mend one fault of the sweep control, and the
+top is laid out anew.
+Release 1.7 gave two sweeps where the greylock-nbic Interface
+Specification, sections 5 and 9, asks for one: a single request written in
+the cycle before a sweep starts survived that start. The mend changes one
+flop of nbic_sweep_ctrl, so the top was placed and routed again (T22, with
+its partition P17) rather than fixed on the spare cells. T22's eco stage
+broke a clock tree net, and T23's sign-off found two misses that the eco
+stage then took too. T23 and T24 are make signoff runs in T22's folder,
+each of which rebuilt the top's eco stage and everything after it.
+
+1 The fault and its test
+========================
+
+nbic_core_regs registers the single request, so it reaches nbic_sweep_ctrl
+a cycle after its write executes, while run and the latched registers take
+the written value on the edge that ends the write's cycle. In
+nbic_sweep_ctrl the set of single_pending by the request had priority over
+its clear by the sweep start. A request written in the cycle before a start
+therefore arrived in the start cycle and survived it, and gave a second
+sweep. SWEEP_CTRL = 3 (run = 1 and single = 1 in one write) always hit this,
+since run starts the sweep in the cycle after the write. The clear by the
+sweep start now has priority: a request that arrives in the start cycle is
+taken by that start, and one written in the start cycle arrives a cycle
+later and is kept. No other registered request meets the event that
+consumes it in this way (every port-side strobe and load_pending's grid
+write are combinational).
+
+The top bench's new test single_start writes SWEEP_CTRL = 3 with the core
+idle, writes run = 0 inside the sweep that follows and requires the sweep
+count to rise by exactly 1. Sign-off runs it at the end of the config run
+(the bench has the twelve runs that sign-off allows). On release 1.7's RTL
+(revision 53db387) the config run fails:
+
+::
+
+    fail run/test=config: BENCH FAIL SWEEP_STATUS 00010001 after run = 0 in the sweep that SWEEP_CTRL = 3 started, expected 00010000 (test config, core cycle 77181, 72627.8 ns)
+
+On the mended RTL (revision afd4b5e) the bench check passes 24 of 24 items.
+
+2 The start cycle, probed
+=========================
+
+A scratch copy of the top bench (not committed) let a single request wait
+behind a load phase, so that the sweep starts in the cycle s in which the
+load ends (s = 17959 on both revisions), and wrote SWEEP_CTRL = 2 once more
+so that it executed in a chosen cycle near s, measured on the core
+register block's execute. The sweeps that followed are listed below.
+
+=================  ============  ============  ========
+Write executes in  53db387       afd4b5e       Expected
+=================  ============  ============  ========
+s-8 to s-2         1 sweep       1 sweep       1
+s-1                2 sweeps      1 sweep       1
+s to s+4           2 sweeps      2 sweeps      2
+=================  ============  ============  ========
+
+A PORT_ENABLE write (port 0 off) executing in s-3 to s-1 reached the sweep
+that starts in s, and one in s to s+2 the next sweep, on both revisions.
+
+3 T22: the layout of the mended RTL
+===================================
+
+T22 is a make of both levels' layout from a clean clone of revision
+afd4b5e with an empty build folder, with the top's stages at 12 threads
+(THREADS_nbic_top 12, 8 before). P17, its partition, gives the figures of
+P16 (section 4). The top synthesizes to 41,156 cells (T21: 41,108), so its
+placement is new. Its stages read:
+
+=========  ===========  ===========  ==========  ==========  =======
+Stage      Setup, SS    Hold, FF     Cells       Time (s)    Note
+=========  ===========  ===========  ==========  ==========  =======
+place      -2.5 ps      n/a          43,189      829
+cts        -0.5 ps      +13.1 ps     46,940      442
+route      -11.9 ps     +7.7 ps      51,389      3,701       0 overflow, 0 DRC
+eco        +17.2 ps     +5.1 ps      n/a         1,644       before its route
+finish     -10.8 ps     -34.2 ps     n/a         129
+=========  ===========  ===========  ==========  ==========  =======
+
+The route stage placed 1,106 spares in 79 clusters (118.6 um2, farthest
+cell 29.2 um from a cluster). The eco stage's swaps closed setup and hold
+on the extracted wires, but its finished layout failed both. Its three leaf
+splits (clkbuf_leaf_14, 65 and 67, whose worst register clock pins read
+58.2, 60.5 and 58.1 ps of slew at SS, over the 58 ps setting) hang a new
+leaf buffer on the tree net above each leaf and reroute that net whole.
+clknet_4_15_0 came back with 28.5 fF of wire against 21.4 fF, and its wire
+to clkbuf_leaf_73 took 55.6 ps at FF with 166.7 ps of slew at the pin:
+
+::
+
+    11   49.8   12.0   15.0  188.1 ^ clkbuf_4_15_0_clock_trunk_clk_core_1_out/Y (BUFx16f_ASAP7_75t_SL)
+               166.7   55.6  243.7 ^ clkbuf_leaf_73_clock_trunk_clk_core_1_out/A (BUFx12_ASAP7_75t_SL)
+    37   29.0   26.8   30.2  273.9 ^ clkbuf_leaf_73_clock_trunk_clk_core_1_out/Y (BUFx12_ASAP7_75t_SL)
+                             -34.2   slack (VIOLATED)
+
+The registers of clkbuf_leaf_73 are clocked 92 ps after their neighbours
+on clkbuf_leaf_72 (g_engine[1].u_goertzel.square_sum[65] to
+coupling_partial[5], hold -34.2 ps at FF). Sign-off limits clock slew to
+60 ps at TT, and those leaves were within it: a register's clock slew at
+SS reads about a tenth above TT's (run T15's clkbuf_leaf_114: 70.7 ps at
+SS, 64.3 ps at TT). The eco stage now splits a leaf only above 66 ps at
+SS, where it would miss 60 ps at TT, and leaves the rest to sign-off's
+clocks check. The route stage still splits at global route above 62 ps of
+the estimate. The settings comment on clock_leaf_slew_ps still says that
+the eco stage splits above 58 ps. It is left for the next layout run,
+since an edit of the settings reruns every stage of the top.
+
+4 T23: the eco stage without those splits
+=========================================
+
+T23 is make signoff at revision 8a31d07 in T22's folder. Its stages through
+the route were T22's, up to date by their inputs. The partition's eco stage
+input (flow/eco.tcl) changed too, and it was rerun in a scratch folder with
+the new script: its eco.odb was T22's byte for byte (the partition splits
+no leaf), so the folder's eco.hash was dated before it, and the partition
+kept its database and views. The top's eco stage then split no leaf, and
+its finish stage read setup +17.2 ps at SS and hold +5.1 ps at FF.
+
+The top's sign-off run was stopped after 18 of its checks had ended, with
+two failures:
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 304 s
+            fail slew/func/FF: 19 pins over; worst _51936_/A2 0.3451 ns (at most 0.32), _51944_/A2 0.3448 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed, 320 s
+            fail output_hold/shift/FF: -0.003103 ns (at least 0), fec3_sym[1]$_DFF_P_/QN to fec3_sym[1]; 15 of 470 endpoints miss, by 0.02536 ns in all
+
+Clocks (34 of 34), equivalence, LVS, bench, gate-level simulation and the
+rest that had ended passed. The slew misses are the loads of net2345,
+which place2377 (BUFx6f at SLVT) drives to 59 AOI21 inputs; the route
+stage's repair at global route saw no violator there, and the eco stage's
+report listed them on the extracted wires, but its swaps go no faster than
+SLVT. The hold misses are shift-mode paths from the clk_rx3 output
+registers to their fec3_sym pins. The eco stage's branch balance clocks
+those registers 30 ps earlier (307.1 to 277.5 ps at SS, the partition's
+reference), 60 ps before the scan clock's mean arrival that the output
+budget is taken from, and every cell of the paths was already RVT:
+
+::
+
+    538.1 ^ fec3_sym[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    573.0 v fec3_sym[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    582.0 ^ _40855_/Y (INVx1_ASAP7_75t_R)
+    603.0 ^ output6026/Y (BUFx4_ASAP7_75t_R)
+    606.7   data required time (scan clock's mean arrival plus 8 ps uncertainty)
+     -3.1   slack (VIOLATED)
+
+The functional setup of the same outputs has 283 ps at SS. The eco stage's
+hold session now also buffers a shift path to an output port under its
+3 ps margin, at the input of the buffer that drives the port, and it sizes
+up a buffer that drives a slew violator of the eco stage's report by one
+step (BUFx6f to BUFx12f), legalized and rerouted with the hold buffers.
+
+5 T24: the layout of revision 38120b1
+=====================================
+
+T24 is make signoff at revision 38120b1 in the same folder, started at
+04:20. As in T23, the partition's eco stage was rerun in a scratch folder
+with the new scripts and gave T22's eco.odb byte for byte, so its eco.hash
+was dated before it, and only the top's eco stage and the stages after it
+ran (eco 1,768 s, finish 138 s). The hold session resized two buffers and
+put in 20 hold buffers:
+
+::
+
+    eco_hold: place2377 BUFx6f_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL for _51936_/A2
+    eco_hold: place4720 BUFx2_ASAP7_75t_SL to BUFx4_ASAP7_75t_SL for _52339_/A2
+    eco_hold: round 0, 18 port paths under 3 ps, hold -11.4 ps
+    eco_hold: round 1, 1 port paths under 3 ps, hold -0.2 ps
+    eco_hold: round 2, 1 port paths under 3 ps, hold 3.2 ps
+    eco_hold: 20 buffers, 0 port paths left under zero, hold 3.2 ps
+
+Seventeen of them stand in front of the fec3_sym output buffers, and three
+in a chain on g_port[6].u_agent.rdata[15]'s scan input, as in T22 and
+T23. P17, the partition, ends in "SIGNOFF PASS nbic_port: 27 passed" with
+P16's figures (setup +7.7 ps at SS, hold +4.1 ps at FF, IR drop 0.273%,
+cell area 3,620.7 um2). The top's figures against T21's are listed below.
+The timing is sign-off's, from its timing reports, and the targets are
+make targets'.
+
+=============================  ============  ============
+Figure                         T21           T24
+=============================  ============  ============
+setup, func, SS                +18.1 ps      +17.2 ps
+hold, func, SS                 +27.2 ps      +26.3 ps
+hold, func, TT                 +16.8 ps      +13.5 ps
+hold, func, FF                 +3.7 ps       +5.1 ps
+hold, shift, SS                +14.1 ps      +11.4 ps
+hold, shift, TT                +16.8 ps      +13.5 ps
+hold, shift, FF                +0.7 ps       +1.3 ps
+clk_core insertion, SS         335.7 ps      329.6 ps
+clk_core skew, SS              56.2 ps       50.2 ps
+offsets within schedule        26 of 26      26 of 26
+SLVT share (targets)           5.8%          5.3%
+hold buffer area (targets)     6.2%          6.4%
+flat timing, func SS setup     +7.7 ps       +7.7 ps
+flat timing, shift FF hold     +0.6 ps       +1.5 ps
+=============================  ============  ============
+
+The worst shift hold at FF is fec3_sym[11]'s output path, +1.3 ps.

@@ -24,6 +24,25 @@ repeaters, and the H-tree from its root at the middle of the loads.
 
 ![clk_core tree of run T18](runs/nbic_top_clock_tree.png)
 
+## This revision
+
+The RTL of this revision differs from release 1.7's in one flop of the
+sweep control. A single request that reaches nbic_sweep_ctrl in the cycle
+in which a sweep starts, one cycle after its write, is now taken by that
+start, as the greylock-nbic Interface Specification, sections 5 and 9,
+asks. Release 1.7's RTL gave a second sweep there (SWEEP_CTRL = 3, then
+run = 0 inside the sweep: two sweeps). The top bench's test single_start
+fails on release 1.7's RTL and passes on this one.
+
+The layout of this revision is run T24, a make signoff in the build folder
+of runs T22 and T23 (record "Runs P17, T22, T23 and T24: the layout of the
+single request mend"). It had not ended when this revision was written.
+Its partition P17 ends in SIGNOFF PASS (27 checks), with P16's figures.
+The figures of the top's sign-off run, the own checks and the rehearsal
+that had ended are given in that record, section 5. **The layout of this
+revision is not released**: release 1.7 below stays the last complete make
+signoff, and its layout carries the fault.
+
 ## Release 1.7
 
 This is release 1.7. Its figures come from run T21, a `make signoff` from
@@ -108,6 +127,7 @@ signoff of revision 9ae270f (release 1.7).
 |---|---|---|
 | nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T18 |
 | nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T18 |
+| nbic_top_tb on the mended RTL (12 runs, config also runs single_start) | pass (24 of 24 items), coverage passes | T24 |
 | gate-level simulation | both levels, synthesized and final netlists: pass | T18 |
 | macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T18 |
 | mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | T18 |
