@@ -226,8 +226,9 @@ SPARES := $(if $(SPARE_CELLS),$(filter-out 0,$(SPARE_CELLS)),$(shell grep -l '^s
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks. The top is built on the routed partition's views. Every step runs
 # whatever an earlier one found, and the target fails if any of them did.
-# The partition's sign-off runs beside the top's, and the own checks beside
-# the rehearsal, whose output is shown when it ends. The rehearsal's detailed
+# The partition is signed off before the top, whose levels and power checks
+# read the partition's finished run. The own checks run beside the
+# rehearsal, whose output is shown when it ends. The rehearsal's detailed
 # route never runs beside a sign-off run of the top, since the two together
 # have exhausted the machine's memory.
 OWN_CHECKS := scan-shift-all reset-x reset-x-bad scan-shift-bad targets targets-bad \
@@ -239,11 +240,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory PARTITION_STAGE=final nbic_port-abstract nbic_top-finish || exit 1; \
 	mkdir -p $(SIGNOFF_OUT); \
-	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS) > $(SIGNOFF_OUT)/nbic_port.out 2>&1 & \
-	port_job=$$!; \
+	$(SIGNOFF) run signoff/nbic_port.toml -j $(CHECK_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/nbic_top.toml -j $(CHECK_JOBS) || status=1; \
-	wait $$port_job || status=1; \
-	cat $(SIGNOFF_OUT)/nbic_port.out; \
 	rehearsal_job=; \
 	if [ -n "$(SPARES)" ]; then \
 	    $(MAKE) --no-print-directory rehearsal-signoff > $(SIGNOFF_OUT)/rehearsal.out 2>&1 & \
