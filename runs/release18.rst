@@ -203,3 +203,42 @@ flat timing, shift FF hold     +0.6 ps       +1.5 ps
 =============================  ============  ============
 
 The worst shift hold at FF is fec3_sym[11]'s output path, +1.3 ps.
+
+The route stage placed 1,106 spares in 79 clusters (118.6 um2, farthest
+cell 29.2 um from a cluster), pictured in magenta in runs/nbic_top_t24.png
+over T24's finished top. The own checks were run by hand on T24's folder
+as soon as its finish stage had ended, beside its sign-off runs, so that
+their verdicts were known before the make signoff reached them: scan
+shift, reset-x, targets (all 26 offsets within their windows), flat timing
+(func SS setup +7.7 ps, shift FF hold +1.5 ps), probes, mutant proofs,
+hand-off (Liberty check within 0.50 ps) and rehearsal-bench-bad each pass
+with its -bad rule. The top's sign-off run ended at 05:50:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail nbic_port: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       13 of 16 items passed, 0 s
+            fail excepted_endpoints: 2487, recorded as 2488 (within 0.02)
+            fail power_mw: 136.73, recorded as 272.83 (within 5.46)
+            fail wire_length_um: 5.8772e+05, recorded as 5.5235e+05 (within 1.1e+04)
+    SIGNOFF FAIL nbic_top (not signed off): 26 passed; failed: levels, record; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other check passed: slack (42 of 42), electrical (13 of 13), clocks
+(34 of 34), DRC, LVS, equivalence, IR drop, gate-level simulation, bench
+and routing among them. Mutants is open on its tool row (25 of 30, the
+survivors of T21). The levels failure and the power figure come from the
+make rule, not the layout. Revision 4def3b5 had made the partition's
+sign-off run beside the top's, to save time, and the top's levels and
+power checks read the partition's finished run, whose folder the
+partition's own run had emptied when it started. 136.73 mW is the top
+without its eight partitions (8 x 17.03 mW, P17's power, makes 272.97 mW).
+make signoff signs off the partition before the top again (revision
+f0745f7). The other two record items are the new layout's: its wire is
+6.4% longer than T21's and one endpoint fewer is excepted, so
+runs/signoff.csv needs renewing with --record from T24's build before the
+record check can pass, as for every new layout.
+
+The make signoff was stopped at 05:58, during the rehearsal's route and
+the own checks that it ran beside it, since neither could end before the
+session's stop.

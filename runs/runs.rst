@@ -76,6 +76,7 @@ E3     nbic_top   sign-off            +17.7         0           +0.3     0      
 P17    nbic_port  sign-off            +7.7          0           +4.1     0         0      3,621        clean run afd4b5e; PASS
 T22    nbic_top   finish, extracted   -10.8         -11         -34.2    0         0      n/a          single request mend; eco splits
 T23    nbic_top   sign-off, stopped   +17.2 (flow)  0           -3.1     0         n/a    n/a          eco without splits; 2 FAIL
+T24    nbic_top   sign-off            +17.2         0           +1.3     0         0      6,972        output hold, slew; FAIL levels
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
@@ -93,4 +94,4 @@ and T14's, T15's, T15e's, T16v's, T16's and T17's hold is shift hold at FF; T17x
 modes (shift output hold at FF for T8 to T9e, shift input hold at SS for
 T11), and the DRC count of T9 is that of the deck's sampled windows. T10's
 hold figure is the flow's at global route. E2's row gives the rehearsal's finish stage figures
-(hold at FF), and E2x's its sign-off figures. T21x's row gives its finish stage's own figures (hold at FF); T21's and E3's hold is sign-off's worst, shift hold at FF. T22's row gives its finish stage's own figures (hold at FF, functional mode), and T23's setup is its finish stage's, its hold the shift output hold at FF of its stopped sign-off run. The records of P17, T22 and T23 are in release18.rst.
+(hold at FF), and E2x's its sign-off figures. T21x's row gives its finish stage's own figures (hold at FF); T21's and E3's hold is sign-off's worst, shift hold at FF. T22's row gives its finish stage's own figures (hold at FF, functional mode), and T23's setup is its finish stage's, its hold the shift output hold at FF of its stopped sign-off run. T24's hold is sign-off's worst, shift hold at FF. The records of P17, T22, T23 and T24 are in release18.rst.

@@ -36,12 +36,16 @@ fails on release 1.7's RTL and passes on this one.
 
 The layout of this revision is run T24, a make signoff in the build folder
 of runs T22 and T23 (record "Runs P17, T22, T23 and T24: the layout of the
-single request mend"). It had not ended when this revision was written.
-Its partition P17 ends in SIGNOFF PASS (27 checks), with P16's figures.
-The figures of the top's sign-off run, the own checks and the rehearsal
-that had ended are given in that record, section 5. **The layout of this
-revision is not released**: release 1.7 below stays the last complete make
-signoff, and its layout carries the fault.
+single request mend", section 5). Its partition P17 ends in SIGNOFF PASS
+(27 checks) with P16's figures. The top's sign-off run ends in SIGNOFF
+FAIL on levels and record, with 26 checks passed (setup +17.2 ps at SS,
+hold +1.3 ps at FF in shift mode, DRC and LVS among them) and mutants open
+on its tool row. The levels failure came from a make rule that signed off
+the partition beside the top, since reverted, and the record figures are
+release 1.7's. Every own check passed on T24's folder. The rehearsal on it
+(E4) did not run to its end. **The layout of this revision is not
+released**: release 1.7 below stays the last complete make signoff, and
+its layout carries the fault.
 
 ## Release 1.7
 
@@ -178,6 +182,12 @@ PASS counts as signed off.
 The open items stand in signoff/pending, each with its figure and cause.
 In short:
 
+- The layout of this revision (run T24) has not completed a make
+  signoff: its top's sign-off run failed levels (partition signed off
+  beside it) and record (runs/signoff.csv holds release 1.7's figures),
+  and the metal-fix rehearsal on it was stopped in its route. Release
+  tables, runs/signoff.csv and the layout pictures above are still
+  release 1.7's (run T21); runs/nbic_top_t24.png shows T24's top.
 - T21, one make signoff from a clean checkout run to its end, does not
   end in SIGNOFF PASS at both levels: the partition ends in SIGNOFF PASS
   and the top in SIGNOFF OPEN, open only on the mutants' tool row. Every
