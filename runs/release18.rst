@@ -234,7 +234,18 @@ power checks read the partition's finished run, whose folder the
 partition's own run had emptied when it started. 136.73 mW is the top
 without its eight partitions (8 x 17.03 mW, P17's power, makes 272.97 mW).
 make signoff signs off the partition before the top again (revision
-f0745f7). The other two record items are the new layout's: its wire is
+f0745f7). A run of the top's levels, bench, power and record checks alone
+on T24's folder, after the partition's run had ended, with an output
+folder of its own, confirms it:
+
+::
+
+    PASS  bench        24 of 24 items passed, 72 s
+    PASS  power        11 of 11 items passed, 429 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       3 of 3 items passed, 0 s
+
+The power is then 272.95 mW (T21: 272.83 mW). The other two record items are the new layout's: its wire is
 6.4% longer than T21's and one endpoint fewer is excepted, so
 runs/signoff.csv needs renewing with --record from T24's build before the
 record check can pass, as for every new layout.
@@ -242,3 +253,16 @@ record check can pass, as for every new layout.
 The make signoff was stopped at 05:58, during the rehearsal's route and
 the own checks that it ran beside it, since neither could end before the
 session's stop.
+
+6 Not run
+=========
+
+- The rehearsal E4 on T24 (stopped in its detailed route) and its sign-off.
+- A whole sign-off run of the top after the partition's, and runs/signoff.csv
+  renewed with --record from T24's build, after which the record check can
+  pass on the new wire length (587,720 um) and excepted endpoints (2,487).
+- The release tables, the README's figures and pictures, and the release
+  bars on T24.
+- The settings comment on clock_leaf_slew_ps still says that the eco stage
+  splits a leaf above 58 ps. It changes with the next layout run, since an
+  edit of the settings reruns every stage of the top.

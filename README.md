@@ -41,8 +41,10 @@ single request mend", section 5). Its partition P17 ends in SIGNOFF PASS
 FAIL on levels and record, with 26 checks passed (setup +17.2 ps at SS,
 hold +1.3 ps at FF in shift mode, DRC and LVS among them) and mutants open
 on its tool row. The levels failure came from a make rule that signed off
-the partition beside the top, since reverted, and the record figures are
-release 1.7's. Every own check passed on T24's folder. The rehearsal on it
+the partition beside the top, since reverted: levels, power (272.95 mW) and
+the record's power item pass in a run of those checks alone after the
+partition's. The record's wire length and excepted endpoints are release
+1.7's. Every own check passed on T24's folder. The rehearsal on it
 (E4) did not run to its end. **The layout of this revision is not
 released**: release 1.7 below stays the last complete make signoff, and
 its layout carries the fault.
