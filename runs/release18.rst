@@ -68,8 +68,11 @@ that starts in s, and one in s to s+2 the next sweep, on both revisions.
 T22 is a make of both levels' layout from a clean clone of revision
 afd4b5e with an empty build folder, with the top's stages at 12 threads
 (THREADS_nbic_top 12, 8 before). P17, its partition, gives the figures of
-P16 (section 4). The top synthesizes to 41,156 cells (T21: 41,108), so its
-placement is new. Its stages read:
+P16 (section 5). The top synthesizes to 41,156 cells (T21: 41,108), so its
+placement is new. From 02:10 to 02:40, during the top's tree and route
+stages, a make -n of the signoff rule ran sign-off checks of the main
+checkout beside it (a rule whose recipe calls make runs under -n too), so
+those stage times are longer than the machine gives alone. Its stages read:
 
 =========  ===========  ===========  ==========  ==========  =======
 Stage      Setup, SS    Hold, FF     Cells       Time (s)    Note
