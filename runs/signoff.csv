@@ -13,19 +13,19 @@ nbic_port,synth_cells,25295
 nbic_port,timed_endpoints,8194
 nbic_port,wire_length_um,112196
 nbic_top,bench_sweep_cycles,1.31094e+06
-nbic_top,cell_area_um2,6993.25
+nbic_top,cell_area_um2,6972.3
 nbic_top,core_area_um2,123638
 nbic_top,die_area_um2,125204
-nbic_top,excepted_endpoints,2488
+nbic_top,excepted_endpoints,2487
 nbic_top,exceptions,14
-nbic_top,hold_slack_ns,0.000682
+nbic_top,hold_slack_ns,0.001273
 nbic_top,max_delays_ns,0.941
 nbic_top,period_ns,0.941
-nbic_top,power_mw,272.832
-nbic_top,setup_slack_ns,0.018122
-nbic_top,synth_cells,41108
-nbic_top,timed_endpoints,30952
-nbic_top,wire_length_um,552350
+nbic_top,power_mw,272.95
+nbic_top,setup_slack_ns,0.017165
+nbic_top,synth_cells,41156
+nbic_top,timed_endpoints,30951
+nbic_top,wire_length_um,587719
 nbic_top_eco,bench_sweep_cycles,1.31094e+06
 nbic_top_eco,cell_area_um2,6993.25
 nbic_top_eco,core_area_um2,123638
