@@ -27,16 +27,16 @@ nbic_top,synth_cells,41156
 nbic_top,timed_endpoints,30951
 nbic_top,wire_length_um,587719
 nbic_top_eco,bench_sweep_cycles,1.31094e+06
-nbic_top_eco,cell_area_um2,6993.25
+nbic_top_eco,cell_area_um2,6972.3
 nbic_top_eco,core_area_um2,123638
 nbic_top_eco,die_area_um2,125204
-nbic_top_eco,excepted_endpoints,2488
+nbic_top_eco,excepted_endpoints,2487
 nbic_top_eco,exceptions,14
-nbic_top_eco,hold_slack_ns,0.000299
+nbic_top_eco,hold_slack_ns,0.001171
 nbic_top_eco,max_delays_ns,0.941
 nbic_top_eco,period_ns,0.941
-nbic_top_eco,power_mw,272.837
-nbic_top_eco,setup_slack_ns,0.017684
-nbic_top_eco,synth_cells,41252
-nbic_top_eco,timed_endpoints,30954
-nbic_top_eco,wire_length_um,552760
+nbic_top_eco,power_mw,272.952
+nbic_top_eco,setup_slack_ns,0.017221
+nbic_top_eco,synth_cells,41154
+nbic_top_eco,timed_endpoints,30953
+nbic_top_eco,wire_length_um,588243
