@@ -767,16 +767,17 @@ each level are listed below.
 =================================  ==============  ==============
 Figure                             nbic_port       nbic_top
 =================================  ==============  ==============
-clusters                           8               80
-spare cells                        112             1,120
-spare area                         12.0 um2        120.1 um2
+clusters                           8               79
+spare cells                        112             1,106
+spare area                         12.0 um2        118.6 um2
 utilization, without spares        57.8%           n/a
 utilization, with spares           58.0%           n/a
-farthest cell from a cluster       25.4 um         31.6 um
+farthest cell from a cluster       25.4 um         29.2 um
 =================================  ==============  ==============
 
-The figures are those of release 1.7, run T21 (record "Runs P15, T20, E2,
-T21x, T21 and E3: release 1.7 with spares"). The top has no
+The figures are those of release 1.8: the partition's of run P17, the
+top's of run T24, whose route stage placed them (record "Runs P17, T22,
+T23, T24, E4 and T25: release 1.8, the single request mend"). The top has no
 utilization target, since its core holds the partitions and the macros.
 In the top the clusters stand in the clk_core logic around the keep-out,
 beside the macros, in the channels and along the I/O registers at the
@@ -838,17 +839,18 @@ signoff runs all of this after the release's own sign-off when the top's
 settings place spares.
 
 The rehearsal has been run on the scratch top T19x (run E2x), on T20 (run
-E2) and on release 1.7 (run E3, the rehearsal step of run T21's make
-signoff; record "Runs P15, T20, E2, T21x, T21 and E3: release 1.7 with
-spares", sections 3, 4 and 7). Yosys maps its logic onto 15 spare gates,
-and the script takes them and one spare flop from four clusters beside the
-configuration registers. On release 1.7 the fix routes in 2,520 s, its own
-paths meet setup with 338.5 ps at SS and hold with 22.3 ps at FF, and the
+E2), on release 1.7 (run E3) and on release 1.8 (run E4, signed off in run
+T25's make signoff; record "Runs P17, T22, T23, T24, E4 and T25: release
+1.8, the single request mend", sections 7 and 8). Yosys maps its logic
+onto 15 spare gates, and the script takes them and one spare flop from
+four clusters beside the configuration registers. On release 1.8 the
+rehearsal stage takes 1,474 s (its detailed route 1,321 s), the fix's own paths meet setup with 265.9 ps at SS and hold
+with 19.3 ps at FF, and the
 sign-off run of nbic_top_eco ends in SIGNOFF OPEN with 29 checks passed,
 open only on the mutants' tool row that the release has: equivalence
 against the patched RTL, frozen (12 of 12 items), DRC, LVS, slack (setup
-+17.7 ps at SS) and gate-level simulation pass, and make rehearsal-targets
-passes (clk_core insertion 335.8 ps, skew 56.3 ps, 5,828 sinks). On T20
-the design had missed setup by 0.5 ps at SS, since the fix loaded an
-address register's own output beside its one buffer copy on the same
-critical path; the buffer's copy is now read in that case.
++17.2 ps at SS) and gate-level simulation pass, and make rehearsal-targets
+passes (clk_core insertion 330.2 ps, skew 50.5 ps, 5,828 sinks). On T20 the design had
+missed setup by 0.5 ps at SS, since the fix loaded an address register's
+own output beside its one buffer copy on the same critical path; the
+buffer's copy is now read in that case.

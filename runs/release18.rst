@@ -1,6 +1,6 @@
-===================================================================
-Runs P17, T22, T23 and T24: the layout of the single request mend
-===================================================================
+==============================================================================
+Runs P17, T22, T23, T24, E4 and T25: release 1.8, the single request mend
+==============================================================================
 
 The revisions of this record mend one fault of the sweep control, and the
 top is laid out anew.
@@ -208,7 +208,7 @@ flat timing, shift FF hold     +0.6 ps       +1.5 ps
 The worst shift hold at FF is fec3_sym[11]'s output path, +1.3 ps.
 
 The route stage placed 1,106 spares in 79 clusters (118.6 um2, farthest
-cell 29.2 um from a cluster), pictured in magenta in runs/nbic_top_t24.png
+cell 29.2 um from a cluster), pictured in magenta in runs/nbic_top_final.png
 over T24's finished top. The own checks were run by hand on T24's folder
 as soon as its finish stage had ended, beside its sign-off runs, so that
 their verdicts were known before the make signoff reached them: scan
@@ -257,15 +257,118 @@ The make signoff was stopped at 05:58, during the rehearsal's route and
 the own checks that it ran beside it, since neither could end before the
 session's stop.
 
-6 Not run
-=========
+6 The record renewed, and the mutants check again
+=================================================
 
-- The rehearsal E4 on T24 (stopped in its detailed route) and its sign-off.
-- A whole sign-off run of the top after the partition's, and runs/signoff.csv
-  renewed with --record from T24's build, after which the record check can
-  pass on the new wire length (587,720 um) and excepted endpoints (2,487).
-- The release tables, the README's figures and pictures, and the release
-  bars on T24.
+runs/signoff.csv was renewed from T24's build before the next make
+signoff, since the record check compares a sign-off run's figures with
+that file. A run of the top's checks that give the recorded
+figures (size, placement, routing, power, slack, bench, constrained,
+exceptions and levels) with --record, on T24's folder at revision aef4634
+and with an output folder of its own, passed every one of them in 10
+minutes and wrote the top's 14 figures (revision 0747fac):
+
+::
+
+    figures: bench_sweep_cycles=1.3109e+06 synth_cells=41156 die_area_um2=1.252e+05 core_area_um2=1.2364e+05 cell_area_um2=6972.3 wire_length_um=5.8772e+05 power_mw=272.95 period_ns=0.941 setup_slack_ns=0.017165 hold_slack_ns=0.001273 timed_endpoints=30951 exceptions=14 excepted_endpoints=2487 max_delays_ns=0.941
+
+The rehearsal's figures were recorded the same way once E4 had ended
+(section 7). The partition's rows stay, since P17 gave P16's figures.
+
+Beside the first of those runs, the mutants check of the top ran alone on
+the same folder (signoff 1.6d, 607 s), to try its tool row again. It gave
+T21's result: 25 of 30 caught, the same five survivors, and the same note,
+"survivors were not tried for differences that no output uses: the design
+is too large". The row stays open, and it names this run.
+
+7 E4: the rehearsal on T24
+==========================
+
+The rehearsal that T24's make signoff had started was stopped in its
+route stage; its partial eco.odb was deleted, so that make ran the
+rehearsal from T24's final database again, at revision aef4634 in the same
+folder, alone on the machine (12 threads). It took 1,474 s (its detailed
+route 1,321 s; E3: 2,520 s in all) and the finish stage 115 s. Yosys
+mapped the fix onto 15 spare gates, and the script took them and one spare
+flop from four clusters (spare_24, 32, 33 and 35) beside the configuration
+registers:
+
+::
+
+    rehearsal: 16 spares taken, 33 nets rerouted
+    rehearsal: 292 scan enable nets rerouted
+    rehearsal: detailed route 1321 s
+    rehearsal: SS max slack 265.9 ps at u_cfg_engine.reply_word[16]$_SDFFE_PN0P_/D
+    rehearsal: FF min slack 19.3 ps at spare_32_SDFHx1_L_0/D
+    rehearsal: design SS max slack 17.2 ps at g_engine[0].u_goertzel.coupling_partial[10]$_DFFE_PP_/D
+    rehearsal: design FF min slack 5.2 ps at u_sweep_ctrl.cycle_count[23]$_SDFFE_PP0P_/SI
+
+The fix's own paths meet setup with 265.9 ps at SS and hold with 19.3 ps
+at FF (E3: 338.5 and 22.3 ps). The address bit read with the least slack,
+address_n[4], had 51.4 ps of setup slack at SS in the released layout. A
+run of the rehearsal's recorded checks with --record on E4 (revision
+117bc1f) passed all nine and wrote its figures (revision 8a9cc0e):
+setup +17.2 ps at SS, hold +1.2 ps, wire length 588,243 um, power
+272.95 mW. Its whole sign-off runs in T25 (section 8).
+
+8 T25: make signoff of revision 8a9cc0e, release 1.8
+=====================================================
+
+T25 is make signoff at revision 8a9cc0e (runs/signoff.csv renewed, section
+6) in T24's folder, with E4's rehearsal in it, from 15:20:43 to 16:45:45
+(1 h 25 min), alone on the machine, with exit status 0. No layout stage
+ran: make found every stage up to date, the partition's eco stage by the
+hash list dated by hand after its scratch rerun (sections 4 and 5) and
+every other stage by the content of its inputs, so the run is the sign-off
+of T24's layout and E4's. The four flat timing
+reports were up to date too, from the own checks run by hand on T24's
+folder (section 5), with the same netlists and parasitics; the flat
+timing check read them again. The lock check was N/A, since the build
+folder's checkout has no specification lock beside it. The verdicts:
+
+::
+
+    SIGNOFF PASS nbic_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN nbic_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN nbic_top_eco (not signed off): 29 passed; open: mutants; not applicable: lock, antenna, rebuilt, faults
+    MAKE_SIGNOFF_RC=0 16:45:45
+
+The top's sign-off took 37 minutes (DRC 2,204 s, mutants 1,852 s) and
+gave T24's figures to the last digit: setup +17.2 ps at SS; functional
+hold +26.3, +13.5 and +5.1 ps, and shift hold +11.4, +13.5 and +1.3 ps,
+at SS, TT and FF; worst clock pin slew 54.2 ps at TT (T21: 51.0 ps); IR
+drop 1.37%; power 272.95 mW; record 16 of 16 items. The rehearsal's
+sign-off passed frozen (12 of 12), equivalence against the patched RTL,
+slack (setup +17.2 ps at SS, shift hold +1.2 ps at FF), DRC, LVS and
+gate-level simulation, and make rehearsal-targets passed (clk_core 330.2
+ps and 50.5 ps of skew at SS, 5,828 sinks, all 26 offsets).
+
+The own checks all passed with their -bad rules: scan shift (4 and 36
+chains), reset-x at both levels, targets at both levels (clk_core 329.6
+ps and 50.2 ps at SS; clk_rx 285.4 to 310.3 ps and 29.0 to 38.2 ps; all
+26 offsets within their windows; SLVT 10.7% and 5.3%; hold buffers 0.5%
+and 6.4%; channels 7.0 um), flat timing (func setup +7.7 ps at SS, func
+hold +4.0 ps and shift hold +1.5 ps at FF), probes, mutant proofs,
+hand-off (Liberty check within 0.50 ps) and rehearsal-bench-bad. The
+release tables were generated from T25's build (make release-tables, and
+release-tables-bad rejected both its bad inputs).
+
+The release bars on T25's build (signoff run signoff/nbic_top.toml
+--release, with an output folder of its own, from 16:56 to 17:39) passed
+every check but mutants, which the bars do not let stay open:
+
+::
+
+    SIGNOFF FAIL nbic_top (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+9 Open
+======
+
+- Mutants: the top's and the rehearsal's sign-off runs stay open on their
+  tool rows (25 of 30, the survivors of T21).
+- Release 1.8 has no make signoff from an empty build folder: T22 built
+  the stages through the route from one, and T24 the eco and finish
+  stages in the same folder.
 - The settings comment on clock_leaf_slew_ps still says that the eco stage
   splits a leaf above 58 ps. It changes with the next layout run, since an
   edit of the settings reruns every stage of the top.

@@ -77,6 +77,8 @@ P17    nbic_port  sign-off            +7.7          0           +4.1     0      
 T22    nbic_top   finish, extracted   -10.8         -11         -34.2    0         0      n/a          single request mend; eco splits
 T23    nbic_top   sign-off, stopped   +17.2 (flow)  0           -3.1     0         n/a    n/a          eco without splits; 2 FAIL
 T24    nbic_top   sign-off            +17.2         0           +1.3     0         0      6,972        output hold, slew; FAIL levels
+E4     nbic_top   sign-off            +17.2         0           +1.2     0         0      6,972        rehearsal on T24; OPEN
+T25    nbic_top   sign-off            +17.2         0           +1.3     0         0      6,972        make signoff 8a9cc0e; OPEN; 1.8
 =====  =========  ==================  ============  ==========  =======  ========  =====  ===========  ===========================
 
 The hold figure of P5 is the worse of its two corners (+9.1 ps fast, +25.4
@@ -87,11 +89,11 @@ records are in this folder, one per decision: slots.rst (P1, P2),
 partition_timing.rst (P2 to P6), top_timing.rst (T1 to T5), top_clock.rst
 (T6a to T6f), partition_signoff.rst (P7 to P9), top_closure.rst (T7 to
 T17, P11v, P12) and top_tree.rst (T18x with its scratch builds b16m, r05,
-c5 and c4, T18, P13), spares.rst (P14x, T19x, c5g, E1x) and release17.rst (E2g, E2x, P15, T20, E2, T21x, P16, T21, E3) and release18.rst (P17, T22, T23, T24), where P15 and P16 are identical to P14x. T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
+c5 and c4, T18, P13), spares.rst (P14x, T19x, c5g, E1x) and release17.rst (E2g, E2x, P15, T20, E2, T21x, P16, T21, E3) and release18.rst (P17, T22, T23, T24, E4, T25), where P15 and P16 are identical to P14x. T8, T9, T11 and T13 rebuilt the partition from a clean checkout,
 identical to P9, and T14 and T15 identical to P10; P11 and P12 are identical to P11v. T13's figures are the flow's own at its eco stage, with
 hold at FF in functional mode, T13e's hold is shift output hold at FF,
 and T14's, T15's, T15e's, T16v's, T16's and T17's hold is shift hold at FF; T17x's figures are the tree stage's for its BUFx16f tree with the SLVT mux. The eco rows of b16m and c4 give the eco stage's own figures on the extracted wires (hold at FF), r05 the tree stage's; c5 stopped in its route stage. P13 is identical to P12, and T18's hold is the worse of functional and shift hold at FF, as is T19x's. P14x and T19x reran the route stage and the stages after it on a copy of T18's build, c5g stopped where its row says, and E1x's figures are its own sign-off run's on T19x's database. The hold figures of T8 to T11e are the worst over both
 modes (shift output hold at FF for T8 to T9e, shift input hold at SS for
 T11), and the DRC count of T9 is that of the deck's sampled windows. T10's
 hold figure is the flow's at global route. E2's row gives the rehearsal's finish stage figures
-(hold at FF), and E2x's its sign-off figures. T21x's row gives its finish stage's own figures (hold at FF); T21's and E3's hold is sign-off's worst, shift hold at FF. T22's row gives its finish stage's own figures (hold at FF, functional mode), and T23's setup is its finish stage's, its hold the shift output hold at FF of its stopped sign-off run. T24's hold is sign-off's worst, shift hold at FF. The records of P17, T22, T23 and T24 are in release18.rst.
+(hold at FF), and E2x's its sign-off figures. T21x's row gives its finish stage's own figures (hold at FF); T21's and E3's hold is sign-off's worst, shift hold at FF. T22's row gives its finish stage's own figures (hold at FF, functional mode), and T23's setup is its finish stage's, its hold the shift output hold at FF of its stopped sign-off run. T24's, E4's and T25's hold is sign-off's worst, shift hold at FF; T25 signed off T24's layout, and E4 is T25's rehearsal. The records of P17, T22, T23, T24, E4 and T25 are in release18.rst.

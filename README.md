@@ -12,135 +12,124 @@ in the top `nbic_top`, together with 18 SRAM macros.
 
 ![nbic_top after routing](runs/nbic_top_final.png)
 
-The routed top of run T18 (release 1.6, without spares; release 1.7's
-placement differs and is pictured with its spares below):
-the eight partitions along the south edge, the capture buffers at their
-north ends, the engine state and bin power macros north-west and
-north-east of the PLL keep-out, and the clk_core logic around the
-keep-out. Below, the same placement with the clk_core tree of T18 drawn
-as lines from each buffer to the buffers it drives (not the routed wires):
-the pin and its mux at the keep-out's north-west corner, the two trunk
-repeaters, and the H-tree from its root at the middle of the loads.
+The routed top of release 1.8 (run T24): the eight partitions along the
+south edge, the capture buffers at their north ends, the engine state and
+bin power macros north-west and north-east of the PLL keep-out, the
+clk_core logic around the keep-out, and the spare clusters in magenta.
+Below, the same layout with its clk_core tree drawn as lines from each
+buffer to the buffers it drives (not the routed wires): the pin and its
+mux at the keep-out's north-west corner, the two trunk repeaters, and the
+H-tree from its root at the middle of the loads.
 
-![clk_core tree of run T18](runs/nbic_top_clock_tree.png)
+![clk_core tree of release 1.8](runs/nbic_top_clock_tree.png)
 
-## This revision
+## Release 1.8
 
-The RTL of this revision differs from release 1.7's in one flop of the
-sweep control. A single request that reaches nbic_sweep_ctrl in the cycle
-in which a sweep starts, one cycle after its write, is now taken by that
-start, as the greylock-nbic Interface Specification, sections 5 and 9,
-asks. Release 1.7's RTL gave a second sweep there (SWEEP_CTRL = 3, then
-run = 0 inside the sweep: two sweeps). The top bench's test single_start
-fails on release 1.7's RTL and passes on this one.
+This is release 1.8. Its figures come from run T25, a `make signoff` of
+revision 8a9cc0e that ran to its end without a break in 1 h 25 min and ended with
+exit status 0 (the record "Runs P17, T22, T23, T24, E4 and T25: release
+1.8, the single request mend", section 8). T25 ran in the build folder of
+runs T22 to T24, and no layout stage ran in it: the partition and the
+top's stages through the route were built from an empty folder by T22
+(revision afd4b5e), the top's eco and finish stages by T24 (revision
+38120b1), and the metal-fix rehearsal by E4 (revision aef4634). The
+partition's eco stage scripts changed after T22; that stage was rerun with
+them in a scratch folder, wrote T22's database byte for byte, and its hash
+list in the build folder was then dated before that database by hand, so
+that make kept the partition's layout and views (the same record, sections
+4 and 5). T25 ran the whole sign-off of both levels and of the
+rehearsal, and every own check. **The release is not signed off**, since
+the top's sign-off run stays open on the mutants' tool row.
 
-The layout of this revision is run T24, a make signoff in the build folder
-of runs T22 and T23 (record "Runs P17, T22, T23 and T24: the layout of the
-single request mend", section 5). Its partition P17 ends in SIGNOFF PASS
-(27 checks) with P16's figures. The top's sign-off run ends in SIGNOFF
-FAIL on levels and record, with 26 checks passed (setup +17.2 ps at SS,
-hold +1.3 ps at FF in shift mode, DRC and LVS among them) and mutants open
-on its tool row. The levels failure came from a make rule that signed off
-the partition beside the top, since reverted: levels, power (272.95 mW) and
-the record's power item pass in a run of those checks alone after the
-partition's. The record's wire length and excepted endpoints are release
-1.7's. Every own check passed on T24's folder. The rehearsal on it
-(E4) did not run to its end. **The layout of this revision is not
-released**: release 1.7 below stays the last complete make signoff, and
-its layout carries the fault.
-
-## Release 1.7
-
-This is release 1.7. Its figures come from run T21, a `make signoff` from
-a clean checkout of revision 9ae270f with an empty build folder, which ran
-to its end without a break in 5 h 38 min and ended with exit status 0
-(see the record "Runs P15, T20, E2, T21x, T21 and E3: release 1.7 with
-spares", section 6). It built both levels with spare cells, ran the whole
-sign-off of each, the metal-fix rehearsal with its own sign-off, and every
-own check. **The release is not signed off**, since the top's sign-off run
-stays open on the mutants' tool row.
-
-- `nbic_port` is signed off: its sign-off run in T21 ends in SIGNOFF PASS
+- `nbic_port` is signed off: its sign-off run in T25 ends in SIGNOFF PASS
   (27 checks passed; setup +7.7 ps at SS, hold +4.1 ps at FF).
 - `nbic_top`: SIGNOFF OPEN, with only the mutants' tool row open (28
-  checks passed). Slack passes every item (functional setup +18.1 ps at
-  SS, hold +3.7 ps at FF; shift hold +0.7 ps at FF), the clocks check
-  passes every item (worst clock pin slew 51.0 ps at TT), and DRC, LVS,
+  checks passed). Slack passes every item (functional setup +17.2 ps at
+  SS, hold +5.1 ps at FF; shift hold +1.3 ps at FF), the clocks check
+  passes every item (worst clock pin slew 54.2 ps at TT), and DRC, LVS,
   IR drop (1.37%), levels and record pass.
-- Own checks in T21: the targets check passes every item, clk_core
-  insertion 335.7 ps and skew 56.2 ps at SS among them, and all 26 SRAM
+- Own checks in T25: the targets check passes every item, clk_core
+  insertion 329.6 ps and skew 50.2 ps at SS among them, and all 26 SRAM
   clock pins within their scheduled offsets. Flat timing passes in all
   four runs, and scan shift, the reset simulation, the macro pin probes,
   the mutant proofs and the hand-off pass, each with its -bad rule.
 
-Release 1.7 adds spare cells at both levels (flow setting spare_cells 1):
-one cluster of 13 spares and a tie cell for each 36 um tile with standard
-cells, placed in free sites after the route stage's global route, so that
-no cell of the level moves for them: 112 spares in 8 clusters in the
-partition, 1,120 in 80 clusters in the top (120.1 um2, every cell within
-31.6 um of a cluster). The partition's spares change its views, so the
-top is placed anew; two tree fixes keep its scheduled offsets (the delay
-insertion reads every offset before it inserts, and the eco stage trims an
-offset more than 12 ps off by threshold swaps). Release 1.7 is no worse
-than release 1.6 (run T18) on any target or sign-off item: every item that
-passed in T18 passes in T21. Three figures moved the other way within
-their limits: shift hold at FF (+0.7 against +3.9 ps), functional hold at
-FF (+3.7 against +3.9 ps) and the worst clock pin slew (51.0 against 48.9
-ps, limit 60 ps). The function is release 1.6's.
+Release 1.8 mends one fault of release 1.7's sweep control, whose layout
+carries it. A single request that reaches nbic_sweep_ctrl in the cycle in
+which a sweep starts, one cycle after its write, is now taken by that
+start, as the greylock-nbic Interface Specification, sections 5 and 9,
+asks; release 1.7 gave a second sweep there (SWEEP_CTRL = 3, then run = 0
+inside the sweep: two sweeps). The top bench's test single_start fails on
+release 1.7's RTL and passes on this one. The change is one flop's
+priority, and the top was placed and routed anew rather than fixed on its
+spare cells. The top's eco stage now splits a clock leaf only above 66 ps
+of slew at SS, buffers a shift path to an output port that is under its
+hold margin at the input of the port's driving buffer, and sizes up by one
+step a buffer that drives a slew violator. The partition's RTL is
+release 1.7's; its layout, built again in T22 (run P17), gives release
+1.7's figures.
 
-![nbic_top of run T21 with its spare clusters](runs/nbic_top_spares.png)
+Both levels hold spare cells (flow setting spare_cells 1): one cluster of
+13 spares and a tie cell for each 36 um tile with standard cells, placed
+in free sites after the route stage's global route, so that no cell of the
+level moves for them: 112 spares in 8 clusters in the partition, 1,106 in
+79 clusters in the top (118.6 um2, every cell within 29.2 um of a
+cluster).
 
 The metal-fix rehearsal (eco/, the greylock-nbic Specification, section
 12) maps a new register bit, HEADER_ERRORS bit 16, onto 16 spare cells of
 the routed top and signs it off with its own configuration,
-signoff/nbic_top_eco.toml. Its change never ships. In T21 (run E3) it
-routes in 2,520 s and its sign-off ends in SIGNOFF OPEN with 29 checks
+signoff/nbic_top_eco.toml. Its change never ships. On release 1.8 (run
+E4) its rehearsal stage takes 1,474 s (its detailed route 1,321 s), the fix's own paths meet setup with 265.9 ps at
+SS and hold with 19.3 ps at FF, and the
+sign-off run of nbic_top_eco in T25 ends in SIGNOFF OPEN with 29 checks
 passed, open only on the mutants' tool row that the release has:
-equivalence against the patched RTL, frozen, slack (setup +17.7 ps at SS),
-DRC and LVS pass, and make rehearsal-targets passes.
+equivalence against the patched RTL, frozen, slack (setup +17.2 ps at
+SS), DRC and LVS pass, and make rehearsal-targets passes.
 
 ## Targets and results
 
 Timing figures are sign-off's, extracted, with 5% derates and 30 ps setup
 uncertainty, at the corner named. Figures that rest on the fakeram views
-are estimates, since those views are typical only. T21 is the clean make
-signoff of revision 9ae270f (release 1.7).
+are estimates, since those views are typical only. T25 is the make signoff
+of revision 8a9cc0e (release 1.8); the partition's layout in it is P17's,
+the top's T24's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T21, top bench workload |
-| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T21 |
-| Partition utilization | 57% | 57.8% at RTL freeze, 58.0% with spares | T21 floorplan check |
-| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T21 |
-| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T21 |
-| Partition setup and hold, SS and FF | met | setup +7.7 ps, hold +4.1 ps (FF) | T21 |
-| Top setup, func | met | +18.1 ps at SS | T21 |
-| Top hold, func | met | +27.2 ps SS, +16.8 ps TT, +3.7 ps FF | T21 |
-| Top hold, shift | met | +14.1 ps SS, +16.8 ps TT, +0.7 ps FF | T21 |
-| clk_core insertion, skew | 350 ps, 80 ps | 335.7 ps, 56.2 ps (SS) | T21, check_targets |
-| clk_rx insertion, skew | 595 ps, 100 ps | 285 to 322 ps, 29 to 35 ps (SS) | T21, check_targets |
-| Scheduled offsets | at most 120 ps, listed | all 26 pins within the schedule's tolerance and within 120 ps | T21, check_targets |
-| Clock slew | 60 ps | 51.0 ps at TT, worst clock pin (sign-off's clocks check passes) | T21 |
-| Hold buffers | 8% partition, 10% top | 0.5%, 6.2% of cell area | T21 |
-| SLVT share | at most 28% | 10.7%, 5.8% of cells | T21 |
-| Plain channels | at most 10 um | 7.0 um | T21 floorplan check |
-| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top | T21 |
-| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T21 |
+| Sweep of all ports | at most 1,323,000 cycles | 1,310,945 cycles | T25, top bench workload |
+| Partition cells | nearest 24,000 with 1 or 2 slots | 25,295 at synthesis (1 slot) | T25 |
+| Partition utilization | 57% | 57.8% at RTL freeze, 58.0% with spares | T25 floorplan check |
+| Partition die area | at most 6,710 um2 | 6,706.6 um2 | T25 |
+| Top die area | at most 125,250 um2 | 125,204 um2 (447.6 x 279.7 um) | T25 |
+| Partition setup and hold, SS and FF | met | setup +7.7 ps, hold +4.1 ps (FF) | T25 |
+| Top setup, func | met | +17.2 ps at SS | T25 |
+| Top hold, func | met | +26.3 ps SS, +13.5 ps TT, +5.1 ps FF | T25 |
+| Top hold, shift | met | +11.4 ps SS, +13.5 ps TT, +1.3 ps FF | T25 |
+| clk_core insertion, skew | 350 ps, 80 ps | 329.6 ps, 50.2 ps (SS) | T25, check_targets |
+| clk_rx insertion, skew | 595 ps, 100 ps | 285 to 310 ps, 29 to 38 ps (SS) | T25, check_targets |
+| Scheduled offsets | at most 120 ps, listed | all 26 pins within the schedule's tolerance and within 120 ps | T25, check_targets |
+| Clock slew | 60 ps | 54.2 ps at TT, worst clock pin (sign-off's clocks check passes) | T25 |
+| Hold buffers | 8% partition, 10% top | 0.5%, 6.4% of cell area | T25 |
+| SLVT share | at most 28% | 10.7%, 5.3% of cells | T25 |
+| Plain channels | at most 10 um | 7.0 um | T25 floorplan check |
+| Static IR drop | 1% partition, 2% top | 0.27% partition, 1.37% top | T25 |
+| Routing, DRC, LVS | partition M1 to M6, top M1 to M7 | both routed, DRC and LVS pass | T25 |
 
 ## Verification
 
 | Check | Result | Run |
 |---|---|---|
-| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T18 |
-| nbic_top_tb (12 runs) | pass; 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T18 |
-| nbic_top_tb on the mended RTL (12 runs, config also runs single_start) | pass (24 of 24 items), coverage passes | T24 |
-| gate-level simulation | both levels, synthesized and final netlists: pass | T18 |
-| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T18 |
-| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | T18 |
+| nbic_port_tb (12 runs) | pass; 100% lines, 99.4% branches; mutants 100% | T25 |
+| nbic_top_tb (12 runs, the config run ends with single_start) | pass (24 of 24 items); 99.4% lines, 98.1% branches; mutants 25 of 30 (bar 26) | T25 |
+| single_start on release 1.7's RTL (revision 53db387) | fails: two sweeps where one is expected | record "Runs P17, T22, T23, T24, E4 and T25: release 1.8, the single request mend", section 1 |
+| gate-level simulation | both levels, synthesized and final netlists: pass | T25 |
+| macro pin probes (make probes) | pass; each fails on a corrupted capture bit (probes-bad) | T25 |
+| mutant proofs (make mutant-proofs) | two top survivors proved to change no output (k-induction); fails on an agent that holds its request (mutant-proofs-bad) | T25 |
 | model check | MODEL PASS, with the large-tone acquisition case | make check on revision 4ac0a53 |
-| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T18 |
-| four-state reset simulation | both levels: no control output unknown after reset | T18 |
-| flat timing | passes every run: functional setup +9.1 ps at SS, hold +3.2 ps at FF in both modes | T18 |
+| scan shift simulation | nbic_port 4 chains, nbic_top 36 chains: lengths and inversions as stitched | T25 |
+| four-state reset simulation | both levels: no control output unknown after reset | T25 |
+| flat timing | passes every run: functional setup +7.7 ps at SS, hold +4.0 ps at FF (func) and +1.5 ps at FF (shift) | T25 (reports made on T24's folder from the same inputs) |
 
 ## Repository
 
@@ -184,30 +173,28 @@ PASS counts as signed off.
 The open items stand in signoff/pending, each with its figure and cause.
 In short:
 
-- The layout of this revision (run T24) has not completed a make
-  signoff: its top's sign-off run failed levels (partition signed off
-  beside it) and record (runs/signoff.csv holds release 1.7's figures),
-  and the metal-fix rehearsal on it was stopped in its route. Release
-  tables, runs/signoff.csv and the layout pictures above are still
-  release 1.7's (run T21); runs/nbic_top_t24.png shows T24's top.
-- T21, one make signoff from a clean checkout run to its end, does not
-  end in SIGNOFF PASS at both levels: the partition ends in SIGNOFF PASS
-  and the top in SIGNOFF OPEN, open only on the mutants' tool row. Every
-  own check passes, the targets check included.
+- T25, the make signoff of release 1.8, does not end in SIGNOFF PASS at
+  both levels: the partition ends in SIGNOFF PASS and the top in SIGNOFF
+  OPEN, open only on the mutants' tool row. Every own check passes, the
+  targets check included.
+- T25 ran in a build folder whose layout stages were up to date from runs
+  T22 and T24 at earlier revisions with the same flow inputs; release 1.8
+  has no make signoff from an empty build folder.
 - Mutants: the top bench catches 25 of 30 (bar 26). Sign-off does not try
   the survivors for equivalence on a design of this size, also with
   patience 4, so the row is marked as a tool fault. make mutant-proofs
   proves two of the five survivors to change no output, and make probes
   stands in for the other three.
 - The release bars (`signoff run signoff/nbic_top.toml --release`) on
-  T21's build did not end before the session stopped: the 12 checks that
-  had ended passed, and mutants and DRC were still running (the record
-  "Runs P15, T20, E2, T21x, T21 and E3: release 1.7 with spares", section
-  8). On T18's build they printed
+  T25's build printed
   "SIGNOFF FAIL nbic_top (not signed off): 28 passed; failed: mutants",
   since nothing may be open at a release and the mutants' tool row is.
-- The metal-fix rehearsal (run E3) ends in SIGNOFF OPEN on the same
+- The metal-fix rehearsal (run E4) ends in SIGNOFF OPEN on the same
   mutants' tool row (signoff/pending, nbic_top_eco:mutants).
-- The rehearsal's detailed route reroutes every scan enable net, since
-  its first iteration stopped with DRT-1231 on the routed top with spares;
-  the cause was not traced.
+- The rehearsal's detailed route reroutes every scan enable net (292 in
+  E4), since its first iteration stopped with DRT-1231 on the routed top
+  with spares; the cause was not traced.
+- The comment on clock_leaf_slew_ps in the top's flow settings says that
+  the eco stage splits a leaf above that figure (58 ps); the eco stage
+  splits only above 66 ps at SS. An edit of the settings reruns every
+  stage of the top, so the comment is left for the next layout run.
